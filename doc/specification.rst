@@ -1,0 +1,391 @@
+=========================
+oatmeal-VQA specification
+=========================
+
+oatmeal-VQA scores sampled 32x32 luma patches of decoded frames with a quantized
+convolutional network and sends one saliency-weighted window score per frame to
+rate control. The network runs on an output-stationary systolic array of eight
+rows and ``COLUMNS`` columns of INT8 x INT8 multiply-accumulates. The block is one
+flat ASAP7 macro, ``oatmeal_vqa``, with a core clock of 1.485 GHz (period
+0.6734 ns) and an APB clock of 200 MHz.
+
+Behaviour at the ports and registers is given in the interface description
+(*oatmeal-VQA interface*). This document gives the function of each unit, the
+memory layouts, the arithmetic, the schedule and the physical plan.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - Patch intake
+     - ``u_intake``
+     - AXI4-Stream slave with a two-entry skid buffer, packet parser, eight-patch
+       queue in two 256x128 macros
+   * - Layer sequencer
+     - ``u_sequencer``
+     - walks the layer descriptors, tiles each layer, schedules reads, waves and
+       writes
+   * - Activation feeder
+     - ``u_act_feed``
+     - reads activation words, or patch rows for a layer that reads the queue,
+       and presents one byte per column and cycle
+   * - Weight feeder
+     - ``u_weight_feed``
+     - reads one weight word per cycle and presents one byte per row and cycle;
+       reads each tile's bias, scale and shift words
+   * - PE array
+     - ``u_array``
+     - 8 x ``COLUMNS`` processing elements with edge skew registers, the column
+       wave and the row drain trees
+   * - Requantizer
+     - ``u_requant``
+     - eight lanes: scale, round half up, shift, ReLU, saturate, pack
+   * - Activation memory
+     - ``u_act_mem``
+     - two sides of four 256x64 macros
+   * - Weight memory
+     - ``u_weight_mem``
+     - four 256x64 macros, interleaved by address
+   * - Output pool
+     - ``u_pool``
+     - 128-entry result ring in a 128x64 macro, window mean, score FIFO, score
+       stream master
+   * - APB bridge
+     - ``u_apb``
+     - APB3 completer in the ``pclk`` domain and a four-phase handshake into the
+       core domain
+   * - Registers
+     - ``u_regs``
+     - control, status, counters, descriptors, window length, weight window
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+module: ``oatmeal_sram``, ``oatmeal_clock_gate``, ``oatmeal_sync`` and
+``oatmeal_reset_sync``.
+
+Reference network
+=================
+
+The reference network is part of this specification. The reference model
+generates its weights, biases, scales and shifts from seed 20261225.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Operation
+     - Input
+     - Output
+     - K
+     - Weight words
+   * - 1
+     - conv 4x4, stride 4, ReLU, reads the queue
+     - 32x32x1
+     - 8x8x16
+     - 16
+     - 32
+   * - 2
+     - conv 3x3, stride 1, pad 1, ReLU
+     - 8x8x16
+     - 8x8x24
+     - 144
+     - 432
+   * - 3
+     - conv 3x3, stride 2, pad 1, ReLU
+     - 8x8x24
+     - 4x4x8
+     - 216
+     - 216
+   * - 4
+     - conv 4x4, valid (fully connected), to the pool
+     - 4x4x8
+     - 1x1x2 (padded to 8)
+     - 128
+     - 128
+
+Weights take 808 words and the seven channel groups' parameter blocks take 56,
+so 864 of the 1,024 weight words are used.
+
+Luma is unsigned. A layer that reads the queue inverts bit 7 of every pixel,
+so the array sees ``luma - 128`` as a signed byte. The reference network's
+layer-1 biases include ``128 x`` the sum of the channel's weights, so the
+network computes on unsigned luma.
+
+Arithmetic
+==========
+
+Each processing element computes ``acc = bias + sum(a[k] * w[k])`` over the
+tile's reduction elements, with ``a`` and ``w`` signed bytes. The accumulator is
+32 bits and wraps modulo 2^32.
+
+Requantization of channel ``ch`` with unsigned 16-bit ``scale`` and ``shift``
+from 0 to 48 (a stored shift above 48 acts as 48):
+
+1. ``p = acc * scale``, a signed 49-bit product.
+2. ``r = (p + ((1 << shift) >> 1)) >>> shift``, in 49 bits, so rounding is half
+   up (towards positive infinity on a tie) and no case overflows.
+3. With ReLU, ``r = max(r, 0)``.
+4. Saturate ``r`` to -128..127.
+
+A layer marked ``TO_POOL`` saturates channel 0 to -32768..32767 (the patch score,
+signed Q8.8) and channel 1 to 0..255 (the saliency weight) instead, and sends
+both to the pool. Its other channels are discarded.
+
+Memory layouts
+==============
+
+Patch queue
+-----------
+
+Slot ``s`` (0 to 7) holds one patch. Image row ``y`` (0 to 31) lies at address
+``{s[2:0], y[4:0]}`` in both queue macros: ``u_queue_0`` holds pixels 0 to 15 of
+the row and ``u_queue_1`` pixels 16 to 31. Pixel ``i`` of a half is bits
+``[8i+7:8i]`` of the word. Each slot's header (frame, index, last-in-frame flag)
+is kept in registers.
+
+Weight memory
+-------------
+
+Word address ``w`` (0 to 1023) lies in bank ``w[1:0]`` at row ``w[9:2]``.
+
+A weight word holds the weights of one reduction element for the eight channels
+of one output group: byte ``r`` (bits ``[8r+7:8r]``) is the signed weight of
+output channel ``8 x og + r``. The word of output group ``og`` and element ``k``
+is at ``WEIGHT_BASE + og x K + k``.
+
+Each output group has a parameter block of eight words at
+``PARAM_BASE + 8 x og``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0 to 3
+     - signed 32-bit biases, channel ``2j`` in bits ``[31:0]`` and ``2j+1`` in
+       bits ``[63:32]`` of word ``j``
+   * - 4, 5
+     - unsigned 16-bit scales, channel ``4(j-4)+i`` in bits ``[16i+15:16i]``
+   * - 6
+     - shifts, channel ``r`` in bits ``[8r+5:8r]``
+   * - 7
+     - unused
+
+Activation memory
+-----------------
+
+Each side holds 1,024 words in four macros. Word address
+``a = {g[3:0], y[2:0], x[2:0]}`` holds the eight channels ``8g`` to ``8g+7`` of
+pixel ``(y, x)``, channel ``8g+r`` in byte ``r``. The word lies in macro ``a[1:0]``
+of the side, at row ``a[9:2]``. Layer ``n`` (counted from 1) writes side A when
+``n`` is odd and side B when it is even, and a layer that reads activations
+reads the side that layer ``n-1`` wrote.
+
+Result ring
+-----------
+
+Entry bits: ``[31:0]`` frame number, ``[39:32]`` patch index, ``[55:40]`` score
+(signed Q8.8), ``[63:56]`` saliency weight.
+
+Layer descriptors
+=================
+
+Up to eight descriptors are programmed over APB. Each has four words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - 3:0
+     - KERNEL
+     - kernel width and height, 1 to 4
+   * - 0
+     - 7:4
+     - STRIDE
+     - 1 to 4
+   * - 0
+     - 8
+     - PAD
+     - one pixel of zeros on every side
+   * - 0
+     - 9
+     - RELU
+     - apply ReLU in requantization
+   * - 0
+     - 10
+     - FROM_QUEUE
+     - the input is the 32x32 patch of the queue, one channel
+   * - 0
+     - 11
+     - TO_POOL
+     - output pixel (0, 0), channels 0 and 1, goes to the pool
+   * - 1
+     - 5:0, 13:8
+     - IN_WIDTH, IN_HEIGHT
+     - input size; at most 8 unless FROM_QUEUE
+   * - 1
+     - 21:16, 29:24
+     - OUT_WIDTH, OUT_HEIGHT
+     - output size, 1 to 8
+   * - 2
+     - 4:0
+     - IN_GROUPS
+     - input channels / 8, 1 to 16; ignored with FROM_QUEUE
+   * - 2
+     - 12:8
+     - OUT_GROUPS
+     - output channels / 8, 1 to 16
+   * - 3
+     - 9:0
+     - WEIGHT_BASE
+     - word address of the layer's first weight word
+   * - 3
+     - 25:16
+     - PARAM_BASE
+     - word address of the first parameter block
+
+The reduction length is ``K = KERNEL^2 x 8 x IN_GROUPS``, or ``KERNEL^2`` with
+FROM_QUEUE. Element ``k`` runs over ``(ky, kx, gi, ci)`` with ``ci`` fastest, then
+``gi``, ``kx`` and ``ky``. For output pixel ``(oy, ox)`` it reads input pixel
+``iy = oy x STRIDE + ky - PAD``, ``ix = ox x STRIDE + kx - PAD``, and zero where
+that lies outside the input. A descriptor outside these ranges, or with
+``K < COLUMNS``, gives unspecified scores.
+
+Schedule
+========
+
+A tile is one output group of up to ``COLUMNS`` consecutive output pixels of one
+output row. Tiles never cross output rows. A layer runs its output rows in
+order, the tiles of a row from left to right, and for each pixel tile all
+output groups, so that a layer that reads the queue fills its four-row buffer
+once for each output row.
+
+Every patch begins with a flush: the array runs for ``8 + COLUMNS`` cycles with
+zeros at both edges and then a wave that loads the first tile's biases and
+drains nothing. After a reset or scan shift, no operand left in the array can
+reach an accumulator, and a network loaded since the previous patch takes
+effect from its first tile.
+
+The array timing, with cycle ``S`` the cycle in which a tile's element 0 is at
+the array ports (before the skew registers):
+
+* Element ``k`` of the tile is at the ports in cycle ``S + k``, and zeros are
+  there outside the tile.
+* Column ``c`` sees element ``k`` in row ``r`` in cycle ``S + k + r + c + 1``.
+* The wave input pulses in cycle ``S + K + 8``, together with the next tile's
+  biases. The next tile's element 0 may be at the ports in that same cycle, so
+  the tile period is at least ``K + 8``.
+* Column ``c`` copies its accumulators into its drain registers, and loads its
+  row's bias, at the clock edge that ends cycle ``S + K + 9 + c``.
+
+Drain path
+==========
+
+The drain latency is counted from the cycle whose closing edge copies a
+column's accumulators into its drain registers (cycle 0) to the clock edge at
+which that word is written into the activation macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - capture into the drain registers
+   * - 1
+     - drain select, row AND-OR tree, registered at the array's east edge
+   * - 2
+     - Booth recoding of the scale, partial products, first compression
+   * - 3
+     - compression to two rows, with the rounding half as one more row
+   * - 4
+     - 49-bit carry-propagate add
+   * - 5
+     - arithmetic shift
+   * - 6
+     - ReLU, saturation, packing, transport to the macro pins
+   * - 7
+     - write at the macro's clock edge that closes cycle 6
+
+Every word is written seven cycles after its capture, against the limit of 11.
+The drain select of column ``c`` is the register of ``wave[c] AND array_enable``
+on the ungated clock, and the same bit is the word's valid flag through the
+requantizer, which never stalls. A stall of the array therefore never repeats or
+drops a word.
+
+A layer's first activation read waits until the previous layer's last word has
+been written, so that no macro sees a read and a write in one cycle and no word
+is read before it is written.
+
+Output pool
+===========
+
+The pool writes each patch result into the ring at its write pointer, which
+advances modulo 128. When the result of a patch whose header has LAST_IN_FRAME
+set has been written, the pool forms the window score of that patch's frame
+``F``:
+
+1. It reads the held entries from the newest to the oldest. An entry is in the
+   window when ``(F - frame) mod 2^32 < W``, with ``W`` the WINDOW register
+   (0 acts as 1). The walk stops at the first entry outside the window or after
+   the oldest held entry.
+2. Consecutive entries of one frame form a group. If the walk reached the
+   oldest held entry with every entry in the window, and the ring has
+   overwritten an entry since reset, the oldest group may be incomplete: it is
+   dropped and CUT is set.
+3. ``num = sum(weight x score)`` and ``den = sum(weight)`` over the kept
+   entries. If ``den = 0``, the score is 0 and ZERO is set. Otherwise the score
+   is ``floor((2 num + den) / (2 den))``, the mean rounded half up.
+
+The score word goes into a four-entry FIFO and out on the score stream. The
+sequencer starts a patch only when the FIFO has a free entry that no window in
+progress has claimed, so a held score stream stops the block between patches
+and nothing is lost.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 0.6734 ns
+     - 10 ns
+   * - APB
+     - ``pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each enters
+through a two-stage reset synchronizer in its own domain, which ``scan_mode``
+bypasses. Registers have synchronous resets, distributed through a registered,
+replicated reset tree. Datapath registers that are always written before use
+have no reset. Every hand-placed clock gate has its domain's reset ORed into
+its enable.
+
+The APB bridge is the only crossing. Its request level is synchronized into
+``clk``, the address and data are held while it is high, and the acknowledge
+level is synchronized back. Each domain's reset is also synchronized into the
+other domain and clears the other half of the bridge.
+
+Scan
+====
+
+In ``shift``, ``scan_mode`` and ``scan_en`` are 1, every clock gate is enabled
+through its test enable, the reset synchronizers are bypassed, and each clock
+shifts its own chains: sixteen chains, none mixing ``clk`` and ``pclk``.
+``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. Scan shift must be
+followed by a core reset.
