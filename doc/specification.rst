@@ -108,7 +108,11 @@ generates its weights, biases, scales and shifts from seed 20261225.
      - 128
 
 Weights take 808 words and the seven channel groups' parameter blocks take 56,
-so 864 of the 1,024 weight words are used.
+so 864 of the 1,024 weight words are used. The reference network's layers have
+WEIGHT_BASE 0, 32, 464 and 680 and PARAM_BASE 808, 824, 848 and 856. The seed
+also draws 48 calibration patches, from which the model sets the biases,
+scales and shifts, so the generation procedure in the model is part of the
+network's definition.
 
 Luma is unsigned. A layer that reads the queue inverts bit 7 of every pixel,
 so the array sees ``luma - 128`` as a signed byte. The reference network's
@@ -131,9 +135,12 @@ from 0 to 48 (a stored shift above 48 acts as 48):
 3. With ReLU, ``r = max(r, 0)``.
 4. Saturate ``r`` to -128..127.
 
+Only bits ``[5:0]`` of a stored shift are used, and 48 to 63 act as 48.
+
 A layer marked ``TO_POOL`` saturates channel 0 to -32768..32767 (the patch score,
 signed Q8.8) and channel 1 to 0..255 (the saliency weight) instead, and sends
-both to the pool. Its other channels are discarded.
+both to the pool. ReLU, where set, applies to both before saturation. Its
+other channels are discarded.
 
 Memory layouts
 ==============
@@ -230,7 +237,7 @@ Up to eight descriptors are programmed over APB. Each has four words.
    * - 1
      - 5:0, 13:8
      - IN_WIDTH, IN_HEIGHT
-     - input size; at most 8 unless FROM_QUEUE
+     - input size, at most 8; 32 with FROM_QUEUE
    * - 1
      - 21:16, 29:24
      - OUT_WIDTH, OUT_HEIGHT
@@ -256,8 +263,10 @@ The reduction length is ``K = KERNEL^2 x 8 x IN_GROUPS``, or ``KERNEL^2`` with
 FROM_QUEUE. Element ``k`` runs over ``(ky, kx, gi, ci)`` with ``ci`` fastest, then
 ``gi``, ``kx`` and ``ky``. For output pixel ``(oy, ox)`` it reads input pixel
 ``iy = oy x STRIDE + ky - PAD``, ``ix = ox x STRIDE + kx - PAD``, and zero where
-that lies outside the input. A descriptor outside these ranges, or with
-``K < COLUMNS``, gives unspecified scores.
+that lies outside the input. Padding of a FROM_QUEUE layer gives the array
+operand 0, which is luma 128. Only the last layer may be TO_POOL, and each
+layer's input is the previous layer's output. A descriptor outside these
+ranges, or with ``K < COLUMNS``, gives unspecified scores.
 
 Schedule
 ========
@@ -340,15 +349,17 @@ set has been written, the pool forms the window score of that patch's frame
 2. Consecutive entries of one frame form a group. If the walk reached the
    oldest held entry with every entry in the window, and the ring has
    overwritten an entry since reset, the oldest group may be incomplete: it is
-   dropped and CUT is set.
+   dropped and CUT is set, even if it was complete. If every held entry
+   belongs to one frame, nothing is kept.
 3. ``num = sum(weight x score)`` and ``den = sum(weight)`` over the kept
    entries. If ``den = 0``, the score is 0 and ZERO is set. Otherwise the score
-   is ``floor((2 num + den) / (2 den))``, the mean rounded half up.
+   is ``floor((2 num + den) / (2 den))``, the mean rounded half up. FRAMES
+   counts the kept groups, also when ZERO is set.
 
 The score word goes into a four-entry FIFO and out on the score stream. The
-sequencer starts a patch only when the FIFO has a free entry that no window in
-progress has claimed, so a held score stream stops the block between patches
-and nothing is lost.
+sequencer starts a patch only when no window is being formed and the FIFO has a
+free entry, so a held score stream stops the block between patches and nothing
+is lost. A result therefore never arrives during a walk.
 
 Clocks, resets and modes
 ========================
@@ -379,7 +390,11 @@ its enable.
 The APB bridge is the only crossing. Its request level is synchronized into
 ``clk``, the address and data are held while it is high, and the acknowledge
 level is synchronized back. Each domain's reset is also synchronized into the
-other domain and clears the other half of the bridge.
+other domain. The synchronized APB reset clears the core half, and the APB
+half answers every transfer with ``apb_pslverr`` while it sees the core domain
+in reset. A transfer already handed to the core half when ``rst_n`` falls gets
+the core's true answer: done if the register access was performed, otherwise
+``apb_pslverr`` with no effect.
 
 Scan
 ====

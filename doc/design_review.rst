@@ -1,0 +1,160 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone.
+Each finding below was shown with a concrete failing case, worked by hand
+calculation, so its figures are estimates. Findings R1 to R12 came from the
+first review. S1 to S5 came from a second reading of the plan and the
+requirements. The fix is in the specification or the interface description,
+and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One array-wide drain capture lets column ``c`` be selected only ``c``
+       cycles later, so column 7 is written 15 cycles after the capture (17 at
+       ten columns) against the limit of 11.
+     - high
+     - The tile end runs as a wave along the columns. Each column is captured,
+       bias-loaded and selected by its own wave bit, so each word is written 7
+       cycles after its own capture.
+     - drain-latency assertion in the requantizer, every bench run; stage-slack
+       table
+   * - R2
+     - A first stage cut put a 48-bit rounding add and a 48-bit shift in one
+       cycle and left a bare register-to-macro cycle, a spread of over 300 ps
+       between drain stages against the limit of 70 ps.
+     - high
+     - Stages cut by logic depth: the rounding half is a compressor row, one
+       carry-propagate add, the shift alone, transport folded into the last
+       logic cycle.
+     - stage-slack table at placement and sign-off
+   * - R3
+     - At true size a 110 um northwest leg holds about ten macro slots with
+       5 um channels, not twelve, and macros on its north edge cannot face the
+       array.
+     - high
+     - Slots planned at true size, six activation and both queue macros in the
+       northwest leg, two activation macros on the west edge; aspect ratio
+       chosen to fit, each region's density reported.
+     - floorplan density report; placement target check in CI
+   * - R4
+     - A registered ``score_tready`` reaches the pool one edge late, so a beat
+       taken at one edge is taken again at the next.
+     - high
+     - ``score_tready`` enables the score output registers directly; those
+       registers sit at the south pins. ``patch_tready`` stays registered behind
+       a two-entry skid buffer.
+     - bench run ``stalls`` with stream protocol assertions
+   * - R5
+     - With a toggle handshake, a core reset alone makes the next APB write
+       complete without effect, or replays the old one; an APB reset alone makes
+       a phantom request.
+     - high
+     - Four-phase level handshake; each reset clears the other half through a
+       synchronizer; while the core is in reset every transfer completes at once
+       with ``apb_pslverr``; minimum reset length 100 ns.
+     - bench reset runs: each reset alone mid-transfer, access in the first
+       cycle after each reset, both at minimum length, reset sweep across an APB
+       transfer
+   * - R6
+     - Operand registers have no reset, so after a mid-tile reset PE(7,7) adds
+       14 stale products before the first real one; scan shift leaves the same
+       state.
+     - high
+     - Every patch starts with a flush of ``8 + COLUMNS`` cycles of zeros and a
+       preload wave; every hand-placed clock gate has its reset ORed into the
+       enable.
+     - bench core-reset run followed by a bit-exact patch; four-state reset
+       simulation; scan shift simulation followed by a reset and a patch
+   * - R7
+     - The drain cannot stall, so with ``score_tready`` low a later score is
+       dropped or overwrites the held beat; a window over 128 results cannot be
+       formed; a zero weight sum has no defined score.
+     - high
+     - Four-entry score FIFO with a credit to the sequencer; windows cut to the
+       whole frames held and flagged CUT; a zero weight sum gives 0 and ZERO.
+     - bench runs ``held``, ``window_long``, ``zero_weight``
+   * - R8
+     - With acc = 2^31 - 1 and scale = 65,535, adding the rounding half at a
+       shift of 33 or more wraps a 48-bit sum.
+     - medium
+     - Product, rounding half and shift in 49 bits; shift 0 to 48; rounding
+       constant ``(1 << shift) >> 1``.
+     - bench run ``requant`` against the reference model
+   * - R9
+     - At a layer boundary the last writes and the next layer's first reads fall
+       on one single-port side, and a short layer can read a word before it is
+       written.
+     - medium
+     - A layer's first read waits for the previous layer's last write.
+     - access assertions in the memories, every bench run
+   * - R10
+     - Layer 1 needs two or three patch-queue reads in some cycles, on macros
+       that the intake also writes.
+     - medium
+     - Four-row buffer filled by one read per image row; the two halves of a row
+       in different macros, read together; feeder reads take precedence over
+       intake writes.
+     - access assertions; bench ``stalls`` and ``workload``
+   * - R11
+     - Eight requantizer lanes take about 17,000 cells, not the 10,000 planned.
+     - medium
+     - Budget 17,000; register after compression, not after partial products.
+     - cell count by unit at the first synthesis
+   * - R12
+     - Each SRAM's Liberty charges about 4 mW at 1.485 GHz when its clock runs,
+       so a grid sized for 3 mW each is too small.
+     - medium
+     - Each SRAM's clock is gated by its chip enable; every SRAM counts 3 mW on
+       top of its Liberty power, and the grid is sized for that.
+     - sign-off power and IR runs
+   * - S1
+     - Layer 1 feeds unsigned luma into the signed multiplier, so a flat patch of
+       128 reads as -128 and bright patches score wrongly while the model, built
+       from the same plan, agrees.
+     - high
+     - The feeder inverts bit 7 of every pixel of a layer that reads the queue,
+       and the reference network's layer-1 biases add 128 times each channel's
+       weight sum.
+     - bench run with the ``luma`` cases
+   * - S2
+     - A core reset in mid-packet makes the parser take a pixel beat as a header
+       and misaligns every later packet.
+     - high
+     - A packet is queued only when ``patch_tlast`` falls on its 65th beat;
+       otherwise every beat through the next ``patch_tlast`` is dropped, so the
+       stream is aligned again after one packet.
+     - bench core-reset run in mid-packet; ``malformed`` cases
+   * - S3
+     - Accumulators load a bias only when a wave passes, so the first tile after
+       a network change, or after a reset, starts from the old network's bias.
+     - high
+     - Every patch starts with a preload wave carrying the first tile's biases,
+       whose drained words are not written.
+     - bench run with the ``reprogram`` cases
+   * - S4
+     - A stall of the array during a wave could repeat a column's word or send a
+       stale one first.
+     - high
+     - The drain select is the register of wave bit AND array enable on the
+       ungated clock, and that bit is the word's valid flag through a
+       requantizer that never stalls. The array is enabled for the whole patch,
+       so no stall falls inside a wave.
+     - drain assertions in the requantizer; bench ``stalls``
+   * - S5
+     - Host writes to weights or descriptors during a patch have no stated
+       outcome, and a 32-bit bus cannot write a 64-bit word at once.
+     - medium
+     - A weight window commits each 64-bit word on the write of its upper half;
+       weight, descriptor and LAYERS writes are refused with ``apb_pslverr``
+       unless the block is idle; CONTROL.RUN pauses between patches.
+     - bench APB run while the array runs

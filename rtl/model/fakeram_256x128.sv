@@ -1,0 +1,28 @@
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [127:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // an unknown address or write enable spoils every word, as in the macro's own model
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ($isunknown(we_in) || $isunknown(addr_in)) begin
+        for (int i = 0; i < 256; i++) begin
+          memory[i] <= 'x;
+        end
+      end else if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

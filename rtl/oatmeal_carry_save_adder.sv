@@ -1,0 +1,16 @@
+module oatmeal_carry_save_adder #(
+  parameter int WIDTH = 49
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:1] carry
+);
+
+  assign sum = a ^ b ^ c;
+
+  // the carry out of the top bit is dropped, so rows add modulo 2^WIDTH
+  assign carry = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+
+endmodule
