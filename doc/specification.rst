@@ -295,6 +295,133 @@ the array ports (before the skew registers):
 * Column ``c`` copies its accumulators into its drain registers, and loads its
   row's bias, at the clock edge that ends cycle ``S + K + 9 + c``.
 
+Tile schedule
+=============
+
+The sequencer runs a patch as a chain of tiles at fixed cycle offsets. As in the
+array timing above, ``S`` is the cycle in which a tile's element 0 is at the
+array ports, ``K`` is its reduction length and ``W = S + K + 8`` is its wave. A
+tile of fewer than five elements is scheduled as one of five elements, with its
+elements and weights presented one cycle later, so a tile occupies
+``max(K, 5) + 8`` cycles. The next tile starts in the wave cycle, or ``E``
+cycles later where a layer must wait for the previous one.
+
+Cycles of one tile
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``Wp - 11`` to ``Wp - 5``
+     - the tile's parameter words 0 to 6 are read, where ``Wp`` is the wave of
+       the tile before
+   * - ``Wp``
+     - the tile before drains and the array loads this tile's biases
+   * - ``L = S - 12``
+     - the activation feeder takes the tile (``L = S - 13`` for a tile of fewer
+       than five elements)
+   * - ``S - 10 + 8j + c``
+     - activation word ``j`` of column ``c`` is read, for every column below the
+       tile's width whose input pixel lies inside the input; padding and other
+       columns read nothing and give zeros
+   * - ``L + 5 + r``
+     - a tile that starts an output row of a layer that reads the queue reads
+       image row ``oy x STRIDE + r - PAD`` for ``r`` below ``KERNEL``, where it
+       lies inside the patch; the row enters the four-row buffer two cycles later
+   * - ``L + 4`` to ``L + 10``
+     - any other tile of such a layer rotates the buffer back into row order,
+       and the first tile of a pixel tile shifts every row by
+       ``COLUMNS x STRIDE`` pixels
+   * - ``S - 3 + k``
+     - weight word ``WEIGHT_BASE + og x K + k`` is read, for ``k`` below ``K``
+   * - ``S - 1 + 8j``
+     - activation word ``j`` enters each column's shift register at the end of
+       the cycle, or for the queue kernel row ``j`` at the end of cycle
+       ``S - 1 + j x KERNEL``
+   * - ``S + k``
+     - element ``k`` is at the array ports
+   * - ``S + K - 3`` to ``S + K + 3``
+     - the next tile's parameter words are read
+   * - ``W``
+     - wave, with ``wave_write_in`` 1, the tile's width and requantizer
+       parameters, and the next tile's biases
+   * - ``W + 7 + c``
+     - column ``c``'s word is written, or for a ``TO_POOL`` layer the result
+       reaches the pool in cycle ``W + 7``
+
+The weight port therefore carries ``K`` weight reads, seven parameter reads and
+at least one idle cycle per tile, and the activation port at most one read per
+cycle. A ``TO_POOL`` layer runs a single tile of width 1: output pixel (0, 0)
+of output group 0.
+
+Layer interlock
+---------------
+
+The first tile of a layer that reads activations starts ``E = 17 + w`` cycles
+after the wave ``Wp`` of the previous layer's last tile, whose width is ``w``.
+That layer's last word is written in cycle ``Wp + 6 + w`` and the new layer's
+first read comes in cycle ``S - 10 = Wp + 7 + w``. Reads and writes therefore
+never meet on one side, and every word is written before it is read. All other
+tiles have ``E = 0``.
+
+Patch start and end
+-------------------
+
+``busy`` and the array enable rise in cycle ``F``, the cycle after ``run``,
+``head_valid`` and ``pool_credit`` were seen together. The first tile's
+parameters are read from cycle ``F + FLUSH + 2``, with ``FLUSH`` the larger of
+5 and ``COLUMNS - 4``, and the preload wave comes in cycle ``F + FLUSH + 13``
+with ``wave_write_in`` 0 and the first tile's biases, after at least
+``8 + COLUMNS`` cycles of zeros. The first tile starts in the preload wave
+cycle. ``head_release`` pulses in cycle ``S - 1`` of the tile that reads the last
+output row of the last layer that reads the queue, once its last queue read has
+returned, or in cycle ``F`` when no layer reads the queue. ``busy`` and the array
+enable fall 17 cycles after the last wave, after the last word is written and
+the pool has taken the result.
+
+Cycles per patch
+----------------
+
+With patches waiting and ``pool_credit`` held, a patch starts every
+
+``N = sum over tiles of (max(K, 5) + 8) + sum over interlocked layers of (17 + w) + FLUSH + 31``
+
+cycles. For the reference network:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COLUMNS``
+     - Tiles
+     - Tile cycles
+     - Interlock cycles
+     - ``FLUSH``
+     - ``N``
+     - Limit
+   * - 3
+     - 129
+     - 14,024
+     - 56
+     - 5
+     - 14,116
+     - 21,845
+   * - 8
+     - 45
+     - 5,064
+     - 71
+     - 5
+     - 5,171
+     - 8,192
+   * - 10
+     - 45
+     - 5,064
+     - 71
+     - 6
+     - 5,172
+     - 6,553
+
 Drain path
 ==========
 
@@ -324,7 +451,8 @@ which that word is written into the activation macro.
    * - 7
      - write at the macro's clock edge that closes cycle 6
 
-Every word is written seven cycles after its capture, against the limit of 11.
+Every word is written at the sixth clock edge after its capture edge, which
+the count above calls cycle 7, against the limit of 11.
 The drain select of column ``c`` is the register of ``wave[c] AND array_enable``
 on the ungated clock, and the same bit is the word's valid flag through the
 requantizer, which never stalls. A stall of the array therefore never repeats or

@@ -51,6 +51,10 @@ module oatmeal_sequencer #(
   output logic [9:0]    param_address
 );
 
+  logic array_enable_q;
+
+  assign array_enable = array_enable_q;
+
   // The first commit comes this many cycles after the array is enabled, and the preload
   // wave 13 cycles later, so the array sees at least 8 + COLUMNS cycles of zeros.
   localparam int FLUSH_WAIT = COLUMNS > 9 ? COLUMNS - 4 : 5;
@@ -178,7 +182,7 @@ module oatmeal_sequencer #(
     if (reset) begin
       patch_state <= PATCH_IDLE;
       busy <= 1'b0;
-      array_enable <= 1'b0;
+      array_enable_q <= 1'b0;
       flush_count <= '0;
     end else begin
       case (patch_state)
@@ -186,7 +190,7 @@ module oatmeal_sequencer #(
           if (start) begin
             patch_state <= PATCH_FLUSH;
             busy <= 1'b1;
-            array_enable <= 1'b1;
+            array_enable_q <= 1'b1;
             flush_count <= '0;
           end
         end
@@ -200,7 +204,7 @@ module oatmeal_sequencer #(
           if (!committed_valid && gap == 6'(WAVE_GAP + TAIL)) begin
             patch_state <= PATCH_IDLE;
             busy <= 1'b0;
-            array_enable <= 1'b0;
+            array_enable_q <= 1'b0;
           end
         end
       endcase
