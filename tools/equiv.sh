@@ -1,0 +1,189 @@
+#!/usr/bin/env bash
+# tools/equiv.sh [NETLIST...] | tools/equiv.sh --broken
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+design=oatmeal_vqa
+results=build/$design
+platform=${PLATFORM_DIR:-${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7}
+budget=${EQUIV_BUDGET_S:-1800}
+threads=${THREADS:-4}
+base=build/verify/equiv
+
+fail() {
+  echo "EQUIV FAIL: $*"
+  exit 1
+}
+
+for tool in gatesyn eqcheck; do
+  command -v $tool >/dev/null || fail "$tool not found"
+done
+
+# slow corner of every threshold, and the macros
+libraries=()
+for vt in LVT RVT SLVT; do
+  for group in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120; do
+    libraries+=("$platform/lib/NLDM/asap7sc7p5t_$group.lib.gz")
+  done
+  libraries+=("$platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+macros=(fakeram_256x128 fakeram_256x64 fakeram7_128x64)
+for macro in "${macros[@]}"; do
+  libraries+=("$platform/lib/NLDM/$macro.lib")
+done
+for library in "${libraries[@]}"; do
+  [ -f "$library" ] || fail "missing $library"
+done
+
+mapfile -t sources < <(sed -e 's/#.*//' -e 's|//.*||' -e '/^\s*$/d' rtl/files.f)
+[ "${#sources[@]}" -gt 0 ] || fail "rtl/files.f lists no sources"
+
+# the last netlist of the layout flow: its own, else one written from its newest stitched database
+# files older than the synthesized netlist belong to an earlier run and are passed over
+layout_netlist() {
+  local synthesized=$results/synth/$design.v
+  local netlist=""
+  local candidate
+  for candidate in $(ls "$results"/[0-9]_*.v 2>/dev/null | sort -V); do
+    if [ ! "$candidate" -ot "$synthesized" ]; then
+      netlist=$candidate
+    fi
+  done
+  if [ -n "$netlist" ]; then
+    echo "$netlist"
+    return 0
+  fi
+  local database=""
+  for candidate in $(ls "$results"/[3-6]_*.odb 2>/dev/null | sort -V); do
+    if [ ! "$candidate" -ot "$synthesized" ]; then
+      database=$candidate
+    fi
+  done
+  [ -n "$database" ] || return 0
+  mkdir -p "$base"
+  netlist=$base/$(basename "$database" .odb).v
+  if ! LAYOUT_DATABASE=$database LAYOUT_NETLIST=$netlist laypnr -exit sim/layout_netlist.tcl > "$base/layout_netlist.log" 2>&1; then
+    echo "netlist not written from $database, see $base/layout_netlist.log" >&2
+    return 1
+  fi
+  echo "$netlist"
+}
+
+# eqcheck refuses a path through a symbolic link and inputs in its own folder
+prove() {
+  local netlist=$1
+  local name
+  name=$(basename "$netlist" .v)
+  [ -f "$netlist" ] || fail "missing $netlist"
+  mkdir -p "$base/$name"
+  local work
+  work=$(realpath "$base/$name")
+  rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/job.yaml"
+  mkdir -p "$work/in"
+
+  # scan_out is tied low in the RTL and driven by the chains in the layout
+  gatesyn ref --top $design --lib "$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    $(printf -- '--lib %s ' "${libraries[@]: -3}") \
+    --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}" \
+    > "$work/ref.log" 2>&1 || fail "reference not written, see $work/ref.log"
+  [ -f "$work/in/ref.v.boxes" ] || fail "no box file beside the reference"
+  if grep -qE '^(undriven|full_case|parallel_case|z|stop) ' "$work/in/findings.txt"; then
+    grep -E '^(undriven|full_case|parallel_case|z|stop) ' "$work/in/findings.txt"
+    fail "reference findings that the job does not cover"
+  fi
+
+  # an x of the RTL (a read past the end of an array) may take any value in the netlist
+  local golden_x=free
+  if grep -q '^x ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+    echo "the reference holds x ($(grep '^x ' "$work/in/findings.txt" | cut -d' ' -f2- | paste -sd, -)): golden_x dont_care"
+  fi
+
+  awk '
+    !header_done {
+      text = text $0 "\n"
+      if ($0 ~ /\);/) {
+        header_done = 1
+        removed = gsub(/,[ \t\n]*scan_out[ \t\n]*\)/, ")", text) + gsub(/scan_out[ \t\n]*,[ \t\n]*/, "", text)
+        printf "%s", text
+      }
+      next
+    }
+    /^[ \t]*output[ \t]+\[15:0\][ \t]+scan_out;/ { sub(/output/, "wire"); declared++ }
+    { print }
+    END { if (removed != 1 || declared != 1) exit 1 }
+  ' "$netlist" > "$work/in/net.v" || fail "scan_out not taken off a copy of $netlist"
+
+  # fill, decap and tap cells have neither pins nor a timing view
+  local physical
+  physical=$(grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)\s' "$netlist" | tr -d ' \t' | sort -u | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g' || true)
+
+  {
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$design'"
+    echo "verilog_design2_top: '$design'"
+    echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
+    echo "mode: replace"
+    echo "golden_x: $golden_x"
+    echo "coarse_cells: true"
+    echo "clock: ['clk', 'pclk']"
+    echo "constants: {scan_en: 0, scan_mode: 0}"
+    echo "control_rule: off"
+    if [ -n "$physical" ]; then
+      echo "ignored_cells: [$physical]"
+    fi
+    echo "budget_wall_s: $budget"
+    echo "threads: $threads"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+  } > "$work/job.yaml"
+
+  echo "== $netlist"
+  local status=0
+  local start=$SECONDS
+  (cd "$work" && timeout $((budget + 300)) eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  tail -5 "$work/run.log"
+  echo "exit $status after $((SECONDS - start)) s"
+  [ "$status" -eq 0 ] || fail "$netlist not proved (exit $status), see $work"
+  grep -q 'Verdict: EQUIVALENT (exit 0)' "$work/run.log" || fail "$netlist: exit 0 without a verdict of equivalence"
+}
+
+# bad input: one AND gate of the APB bridge becomes an OR gate, which must not be proved
+if [ "${1:-}" = "--broken" ]; then
+  synthesized=$results/synth/$design.v
+  broken=$base/${design}_broken.v
+  mkdir -p "$base"
+  awk '
+    !done && /^[ \t]*AND2x2_ASAP7_75t_R \\u_apb\./ { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); print "changed: " $0 > "/dev/stderr"; done = 1 }
+    { print }
+    END { if (!done) exit 1 }
+  ' "$synthesized" > "$broken" || fail "no AND gate of the APB bridge in $synthesized"
+  if (prove "$broken"); then
+    fail "the broken netlist was proved"
+  fi
+  verdict=$(grep -h 'Verdict:' "$base/${design}_broken/run.log" | tail -1)
+  case "$verdict" in
+    *NOT-EQUIVALENT*)
+      echo "EQUIV BROKEN SEEN: $verdict"
+      exit 0
+      ;;
+  esac
+  fail "the broken netlist ended without a difference: $verdict"
+fi
+
+netlists=("$@")
+if [ "${#netlists[@]}" -eq 0 ]; then
+  netlists=("$results/synth/$design.v")
+  layout=$(layout_netlist) || fail "no netlist from the layout"
+  if [ -n "$layout" ]; then
+    netlists+=("$layout")
+  else
+    echo "no layout netlist yet: only the synthesized netlist is proved"
+  fi
+fi
+for netlist in "${netlists[@]}"; do
+  prove "$netlist"
+done
+echo "EQUIV PASS: ${netlists[*]}"
