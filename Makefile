@@ -1,0 +1,166 @@
+include tools/tools.mk
+
+DESIGN = oatmeal_vqa
+THREADS ?= 4
+BUILD = build/$(DESIGN)
+STAMPS = $(BUILD)/stamps
+FILE_LIST = rtl/files.f
+COLUMNS ?=
+PARAMETERS = $(if $(COLUMNS),COLUMNS=$(COLUMNS))
+
+export PLATFORM_DIR THREADS
+export RESULTS_DIR = $(BUILD)
+export NETLIST = $(BUILD)/synth/$(DESIGN).v
+export SYNTH_SDC = constraints/$(DESIGN).func.sdc
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+LIST_ROOT = $(patsubst %/,%,$(dir $(FILE_LIST)))/..
+RTL_FILES = $(addprefix $(LIST_ROOT)/,$(shell sed -e 's/\#.*//' -e 's|//.*||' $(FILE_LIST)))
+SDC_FILES = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+COMMON = flow/settings.tcl Makefile tools/tools.mk
+
+SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) Makefile tools/tools.mk
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/grid.tcl
+PLACE_SCRIPTS = flow/global_place.tcl flow/scan.tcl flow/repair.tcl flow/clone.tcl flow/broadcast.tcl signoff/oatmeal_vqa.toml
+CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/detail_route.tcl
+FINAL_SCRIPTS = flow/fill.tcl flow/final.tcl flow/merge_gds.py signoff/oatmeal_vqa.toml
+
+.PHONY: synth floorplan place cts route final clean-flow FORCE
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# content stamps: a .sum file is rewritten only when the inputs of its stage change
+define content_sum
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "$(PARAMETERS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_sum,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.sum: FORCE
+	$(call content_sum,$(FLOORPLAN_SCRIPTS) $(COMMON) $(SDC_FILES) $(STAMPS)/synth.sum)
+$(STAMPS)/place.sum: FORCE $(STAMPS)/floorplan.sum
+	$(call content_sum,$(PLACE_SCRIPTS) $(COMMON) $(SDC_FILES) $(STAMPS)/floorplan.sum)
+$(STAMPS)/cts.sum: FORCE $(STAMPS)/place.sum
+	$(call content_sum,$(CTS_SCRIPTS) $(COMMON) $(SDC_FILES) $(STAMPS)/place.sum)
+$(STAMPS)/route.sum: FORCE $(STAMPS)/cts.sum
+	$(call content_sum,$(ROUTE_SCRIPTS) $(COMMON) $(SDC_FILES) $(STAMPS)/cts.sum)
+$(STAMPS)/final.sum: FORCE $(STAMPS)/route.sum
+	$(call content_sum,$(FINAL_SCRIPTS) $(COMMON) $(SDC_FILES) $(STAMPS)/route.sum)
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	mkdir -p $(BUILD)/synth
+	$(SYNTH) $(BUILD)/synth $(FILE_LIST) $(THREADS) $(PARAMETERS) > $(BUILD)/synth/log.txt 2>&1 || { tail -20 $(BUILD)/synth/log.txt; exit 1; }
+	cat $(BUILD)/synth/cells_by_unit.txt
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
+	$(call run_stage,2_1_floorplan,flow/floorplan.tcl)
+	$(call run_stage,2_2_macros,flow/macros.tcl)
+	$(call run_stage,2_3_pins,flow/pins.tcl)
+	$(call run_stage,2_4_taps,flow/taps.tcl)
+	$(call run_stage,2_5_grid,flow/grid.tcl)
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	$(call run_stage,3_1_global_place,flow/global_place.tcl)
+	$(call run_stage,3_2_repair,flow/repair.tcl)
+	$(call run_stage,3_3_clone,flow/clone.tcl)
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
+	$(call run_stage,4_1_cts,flow/cts.tcl)
+	$(call run_stage,4_2_shift_hold,flow/shift_hold.tcl)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
+	$(call run_stage,5_1_global_route,flow/global_route.tcl)
+	$(call run_stage,5_2_detail_route,flow/detail_route.tcl)
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
+	$(call run_stage,6_1_fill,flow/fill.tcl)
+	$(call run_stage,6_2_final,flow/final.tcl)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_3_gds.log 2>&1
+	touch $@
+
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "stage $(1)"
+	@$(PNR) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+clean-flow:
+	rm -rf $(STAMPS)
+
+# project checks of the layout: clones, drain stage balance, clocks, floorplan and scan targets
+FAULTS = tests/cases/faults
+FAULT_BUILD = $(BUILD)/faults
+ROUTED = $(BUILD)/5_2_detail_route.odb
+SPEF ?=
+
+.PHONY: clone-record stage-slack clock-report design-check check-faults
+
+clone-record: $(STAMPS)/place.done
+	DATABASE=$(BUILD)/3_3_clone.odb $(PNR) scripts/clone_record.tcl
+
+stage-slack: $(STAMPS)/route.done
+	DATABASE=$(ROUTED) SPEF=$(SPEF) $(PNR) scripts/stage_slack.tcl
+
+clock-report: $(STAMPS)/route.done
+	for mode in func shift; do for corner in slow fast; do \
+	  DATABASE=$(ROUTED) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner OUTPUT=$(BUILD)/reports/clock.$$mode.$$corner.csv \
+	  $(PNR) scripts/clock_report.tcl || exit 1; done; done
+
+design-check: $(STAMPS)/route.done
+	DATABASE=$(BUILD)/2_1_floorplan.odb $(PNR) scripts/design_check.tcl
+	DATABASE=$(ROUTED) $(PNR) scripts/design_check.tcl
+	DATABASE=$(ROUTED) $(PNR) scripts/slvt_share.tcl
+
+# a check passes here only by failing on its bad input with every line named
+define expect_failure
+	@if $(1) > $(FAULT_BUILD)/$(2).log 2>&1; then echo "$(2): a bad input passed"; exit 1; fi
+	@for line in $(3); do grep -q -e "$$line" $(FAULT_BUILD)/$(2).log || { echo "$(2): no line '$$line'"; tail -5 $(FAULT_BUILD)/$(2).log; exit 1; }; done
+	@echo "$(2): fails as it should"
+endef
+
+define fault_database
+	DATABASE=$(1) FAULT_DATABASE=$(FAULT_BUILD)/$(2).odb $(PNR) $(FAULTS)/$(2).tcl > $(FAULT_BUILD)/$(2).log 2>&1
+endef
+
+check-faults: $(STAMPS)/route.done
+	@mkdir -p $(FAULT_BUILD)
+	$(call fault_database,$(BUILD)/2_1_floorplan.odb,floorplan_edits)
+	$(call fault_database,$(ROUTED),layout_edits)
+	$(call fault_database,$(ROUTED),slvt_edits)
+	$(call fault_database,$(BUILD)/3_2_repair.odb,no_broadcast)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/floorplan_edits.odb $(PNR) scripts/design_check.tcl,design_floorplan,^utilization.*FAIL)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/layout_edits.odb $(PNR) scripts/design_check.tcl,design_layout,^notch.*FAIL ^keep-outs.*FAIL ^orientation.*FAIL ^pins.*FAIL mixes.clocks ends.on unbalanced ^routing.*FAIL)
+	$(call expect_failure,SETTINGS=$(FAULTS)/settings.tcl DATABASE=$(ROUTED) $(PNR) scripts/design_check.tcl,design_settings,^settings.*FAIL ^layer-settings.*FAIL)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/slvt_edits.odb $(PNR) scripts/slvt_share.tcl,slvt_share,slvt.share:.FAIL)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/no_broadcast.odb OUTPUT=$(FAULT_BUILD)/clones.csv $(PNR) scripts/clone_record.tcl,clone_record,no.broadcast.register)
+	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb SDC=$(FAULTS)/stage_false_path.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_no_path,stage.4:.no.timed.path)
+	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb SDC=$(FAULTS)/stage_uncertainty.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_spread,^stage.spread stage.slack:.FAIL)
+	$(call expect_failure,DATABASE=$(BUILD)/4_1_cts.odb SDC=$(FAULTS)/clock_slew_limit.sdc CORNER=slow $(PNR) scripts/clock_report.tcl,clock_slew,limit.5.0.ps.FAIL)
+	$(call expect_failure,DATABASE=$(BUILD)/3_2_repair.odb CORNER=slow $(PNR) scripts/clock_report.tcl,clock_no_tree,has.no.clock.tree)
+
+# simulations and equivalence of the netlists
+.PHONY: scan-shift reset-x equiv equiv-broken
+
+scan-shift: $(STAMPS)/final.done
+	sim/scan_shift.sh
+reset-x: $(STAMPS)/synth.done
+	sim/reset_x.sh
+equiv: $(STAMPS)/route.done
+	tools/equiv.sh
+equiv-broken: $(STAMPS)/synth.done
+	tools/equiv.sh --broken

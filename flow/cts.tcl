@@ -1,0 +1,35 @@
+source flow/settings.tcl
+load_stage 3_3_clone
+
+# the sram clock pins leave their gates while the tree is built, so the tree builder does not give them a macro tree of their own
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend held [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+foreach item $held {
+  lassign $item pin net
+  $pin connect $net
+}
+
+# port budgets follow the tree, so the constraints are read again behind it
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/4_1_cts.skew.txt
+report_clock_latency > $reports/4_1_cts.latency.txt
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_1_cts
+save_stage 4_1_cts

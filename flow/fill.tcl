@@ -1,0 +1,8 @@
+source flow/settings.tcl
+load_stage 5_2_detail_route
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+save_stage 6_1_fill

@@ -1,0 +1,18 @@
+source flow/settings.tcl
+load_stage 4_2_shift_hold
+
+set_propagated_clock [all_clocks]
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+save_stage 5_1_global_route

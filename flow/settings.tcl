@@ -1,0 +1,225 @@
+set design oatmeal_vqa
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+set func_sdc constraints/oatmeal_vqa.func.sdc
+set shift_sdc constraints/oatmeal_vqa.shift.sdc
+
+# libraries
+set vt_tags {L R SL}
+set vt_names {LVT RVT SLVT}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set corner_tags {slow SS fast FF}
+
+# barred cells
+# weak x1p and xp cells ease routing; flip-flops without a scan twin, latches and clock gates are never added by the flow
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
+# the delay cells are freed for hold repair, mostly on the scan chains, where they take less area than buffers
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# floorplan
+set utilization 0.63
+set quarter_aspect 1.18
+set min_feeder_strip 12.0
+set core_margin 2.16
+set macro_halo 2.0
+set min_channel 5.0
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal_notch M6
+set pin_corner_clearance 10.0
+set pin_depth 0.4
+set notch_pin_inset 0.1
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+# m5 straps at 2.7 um: at 5.4 um the array region dropped 5% on VDD at the placement
+set grid_m5_width 0.12
+set grid_m5_spacing 0.072
+set grid_m5_pitch 2.7
+set grid_m5_offset 0.3
+set grid_top_width 2.0
+set grid_top_spacing 1.0
+set grid_top_pitch 6.0
+set grid_top_offset 1.0
+set grid_stack_cut_pitch {0.078 0.078}
+set grid_top_cut_pitch {0.114 0.114}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+
+# placement
+set place_density 0.70
+set port_buffer BUFx4_ASAP7_75t_R
+
+# clock tree
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+
+# repair
+set setup_margin 0
+set hold_margin 5
+# extraction took up to 14 ps of hold from the sram inputs after global routing, so routing repairs with more
+set route_hold_margin 15
+
+# filler
+set fill_masters {}
+foreach tag $vt_tags {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${master}_ASAP7_75t_$tag
+  }
+}
+
+proc read_libraries {} {
+  global platform vt_tags vt_names macro_masters corner_tags
+  define_corners {*}[dict keys $corner_tags]
+  dict for {corner tag} $corner_tags {
+    foreach vt $vt_names {
+      foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+      }
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+proc read_views {} {
+  global platform vt_tags macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+proc set_wire_values {} {
+  global platform clock_wire_layer
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc load_stage {stage {sdc ""}} {
+  global results dont_use func_sdc signal_layers clock_layers
+  if {$sdc eq ""} {
+    set sdc $func_sdc
+  }
+  set_thread_count $::env(THREADS)
+  read_libraries
+  read_db $results/$stage.odb
+  if {[string match 4_* $stage] || [string match 5_* $stage] || [string match 6_* $stage]} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $sdc
+  set_wire_values
+  set_dont_use $dont_use
+  unset_dont_use $::hold_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {stage {with_def 0}} {
+  global results
+  write_db $results/$stage.odb
+  if {$with_def} {
+    write_def $results/$stage.def
+  }
+}
+
+proc report_stage {stage} {
+  global reports
+  report_worst_slack -max > $reports/$stage.wns.txt
+  report_wns >> $reports/$stage.wns.txt
+  report_tns >> $reports/$stage.wns.txt
+  report_worst_slack -min >> $reports/$stage.wns.txt
+  report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded > $reports/$stage.setup_paths.txt
+  report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $reports/$stage.hold_paths.txt
+  report_design_area > $reports/$stage.area.txt
+  report_threshold_share $reports/$stage.vt.txt
+}
+
+# the specification caps SLVT at 28% of cells; fill, taps and macros are not counted
+proc report_threshold_share {file} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+  set out [open $file w]
+  puts $out [format "cells %d slvt %d share %.1f%%" $cells $slvt $share]
+  close $out
+  puts [format "SLVT share %.1f%% of %d cells" $share $cells]
+  return $share
+}
+
+# core corners and quarter sizes in microns, from the core's bounding box
+proc core_geometry {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x0 [expr {double([$core xMin]) / $dbu}]
+  set y0 [expr {double([$core yMin]) / $dbu}]
+  set x1 [expr {double([$core xMax]) / $dbu}]
+  set y1 [expr {double([$core yMax]) / $dbu}]
+  set die [$block getDieArea]
+  return [dict create x0 $x0 y0 $y0 x1 $x1 y1 $y1 \
+    notch_x [expr {($x0 + $x1) / 2}] notch_y [expr {($y0 + $y1) / 2}] \
+    die_x1 [expr {double([$die xMax]) / $dbu}] die_y1 [expr {double([$die yMax]) / $dbu}]]
+}
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro '$pattern' matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# static drop with the bumps that sign-off feeds the grid from; the platform leaves m8 and m9 without resistance
+proc report_ir {stage} {
+  global reports results
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set config [read [open signoff/oatmeal_vqa.toml]]
+  foreach net {VDD VSS} {
+    if {![regexp "sources\\.$net = \\\[(\[^\n\]*)\\\]" $config -> points]} {
+      error "no sources for $net in the sign-off configuration"
+    }
+    set file $results/$stage.$net.vsrc
+    set out [open $file w]
+    foreach {layer x y} [regsub -all {[][",]} $points " "] {
+      puts $out "$x, $y, 1.6, [expr {$net eq "VDD" ? 0.63 : 0.0}]"
+    }
+    close $out
+    analyze_power_grid -net $net -corner slow -vsrc $file -error_file $reports/$stage.ir.$net.errors.txt
+  }
+}
