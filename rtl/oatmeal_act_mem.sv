@@ -161,7 +161,7 @@ module oatmeal_act_mem (
   // cycles after a read therefore means a word was read before it was written.
   for (genvar side = 0; side < 2; side++) begin : g_order
     for (genvar delay = 1; delay <= 32; delay++) begin : g_delay
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(write_valid && write_side == 1'(side) && $past(read_valid && read_side == 1'(side), delay)))
         else $error("activation side %0d written %0d cycles after a read", side, delay);
     end

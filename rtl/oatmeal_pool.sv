@@ -456,7 +456,7 @@ module oatmeal_pool (
     if (reset) begin
       score_tdata <= '0;
     end else begin
-      score_tdata <= {6'd0, queue_word[queue_read_pointer]};
+      score_tdata <= {6'd0, queue_word[(queue_read_pointer < 2'(QUEUE)) ? queue_read_pointer : 2'd0]};
     end
   end
 
