@@ -60,6 +60,9 @@ module oatmeal_regs #(
   logic [31:0] wdata_low;
   logic [31:0] wdata_high;
   logic [31:0] descriptor_value [32];
+
+  // bits that hold a descriptor field, by word within the descriptor
+  localparam logic [31:0] DESCRIPTOR_FIELDS [4] = '{32'h0000_0FFF, 32'h3F3F_3F3F, 32'h0000_1F1F, 32'h03FF_03FF};
   logic        low_clock;
   logic        high_clock;
 
@@ -240,7 +243,7 @@ module oatmeal_regs #(
       if (reset) begin
         value <= '0;
       end else begin
-        value <= reg_wdata;
+        value <= reg_wdata & DESCRIPTOR_FIELDS[word % 4];
       end
     end
 
