@@ -164,3 +164,10 @@ equiv: $(STAMPS)/route.done
 	tools/equiv.sh
 equiv-broken: $(STAMPS)/synth.done
 	tools/equiv.sh --broken
+scan-shift-routed: $(STAMPS)/route.done
+	sim/scan_shift.sh
+
+# the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

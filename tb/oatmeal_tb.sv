@@ -1716,7 +1716,9 @@ module oatmeal_tb;
   initial begin : score_sink
     forever begin
       @(posedge clk);
-      if (score_tvalid === 1'b1 && score_tready === 1'b1)
+      // a handshake while rst_n is low is the port checker's to judge; from a
+      // random start the score registers hold any value until the reset acts
+      if (score_tvalid === 1'b1 && score_tready === 1'b1 && rst_n === 1'b1)
         bench::take_score(score_tdata);
       @(negedge clk);
       case (ready_mode)

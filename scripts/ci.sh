@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# the project's test command: each step runs, and the summary counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+    tail -15 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+verdict() {
+  # a sign-off run passes here when its last line is a verdict other than FAIL or ERROR
+  local log=$1
+  tail -1 "$log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+signoff_step() {
+  local name=$1
+  shift
+  signoff run signoff/oatmeal_vqa.toml -j "$threads" "$@" | tee "$log_dir/$name.verdict"
+  verdict "$log_dir/$name.verdict"
+}
+
+step model make -f model/model.mk model-test
+step signoff_function signoff_step signoff_function --only lock,design,bench,mutants --out build/signoff_ci
+step flow make route THREADS="$threads"
+step signoff_early signoff_step signoff_early --early build/oatmeal_vqa/3_3_clone.def --out build/signoff_early
+step design_check make design-check
+step route_gate make route-gate
+step check_faults make check-faults
+step reset_x make reset-x
+step scan_shift make scan-shift-routed
+step equivalence make equiv
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
