@@ -18,9 +18,9 @@ SHELL = /bin/bash
 LIST_ROOT = $(patsubst %/,%,$(dir $(FILE_LIST)))/..
 RTL_FILES = $(addprefix $(LIST_ROOT)/,$(shell sed -e 's/\#.*//' -e 's|//.*||' $(FILE_LIST)))
 SDC_FILES = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
-COMMON = flow/settings.tcl Makefile tools/tools.mk
+COMMON = flow/settings.tcl tools/tools.mk
 
-SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) Makefile tools/tools.mk
+SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/grid.tcl
 PLACE_SCRIPTS = flow/global_place.tcl flow/scan.tcl flow/repair.tcl flow/clone.tcl flow/broadcast.tcl signoff/oatmeal_vqa.toml
 CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl
@@ -171,3 +171,26 @@ scan-shift-routed: $(STAMPS)/route.done
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# the whole sign-off from a clean checkout, then the project's own checks of what it does not measure
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+FINAL_DB = $(BUILD)/6_final.odb
+
+.PHONY: signoff project-checks
+signoff: $(STAMPS)/final.done
+	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) project-checks || status=1; exit $$status
+
+project-checks: $(STAMPS)/final.done
+	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl
+	DATABASE=$(FINAL_DB) $(PNR) scripts/clone_record.tcl
+	for mode in func shift; do for corner in slow fast; do \
+	  DATABASE=$(FINAL_DB) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner OUTPUT=runs/clock.$$mode.$$corner.csv \
+	  $(PNR) scripts/clock_report.tcl || exit 1; done; done
+	DATABASE=$(BUILD)/2_1_floorplan.odb $(PNR) scripts/design_check.tcl
+	DATABASE=$(FINAL_DB) $(PNR) scripts/design_check.tcl
+	DATABASE=$(FINAL_DB) $(PNR) scripts/slvt_share.tcl
+	python3 scripts/sram_power.py $(SIGNOFF_OUT) signoff/$(DESIGN).toml runs/sram_power.csv
+	sim/scan_shift.sh $(BUILD)/6_final.v
+	sim/reset_x.sh
+	tools/equiv.sh
