@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/oatmeal_vqa.func.sdc",
-      "constraints/oatmeal_vqa.shift.sdc"
+      "constraints/oatmeal_vqa.func.sdc"
     ]
   },
   "goal": {

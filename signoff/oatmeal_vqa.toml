@@ -35,3 +35,36 @@ reason = "scan flip-flops replace the plain ones after the floorplan and are sti
 mode = "func"
 sources.VDD = [["M9", 12.16, 25], ["M9", 12.16, 75], ["M9", 12.16, 125], ["M9", 12.16, 175], ["M9", 60.16, 25], ["M9", 60.16, 75], ["M9", 60.16, 125], ["M9", 60.16, 175], ["M9", 108.16, 25], ["M9", 108.16, 75], ["M9", 108.16, 125], ["M9", 108.16, 175], ["M9", 162.16, 25], ["M9", 162.16, 75], ["M9", 210.16, 25], ["M9", 210.16, 75]]
 sources.VSS = [["M9", 33.16, 50], ["M9", 33.16, 100], ["M9", 33.16, 150], ["M9", 33.16, 200], ["M9", 87.16, 50], ["M9", 87.16, 100], ["M9", 87.16, 150], ["M9", 87.16, 200], ["M9", 135.16, 50], ["M9", 135.16, 100], ["M9", 183.16, 50], ["M9", 183.16, 100], ["M9", 231.16, 50], ["M9", 231.16, 100]]
+
+# the APB bridge is the only crossing between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge", "u_apb.request"]
+reason = "four-phase handshake levels of the APB bridge, each into a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_address"]
+reason = "request fields held while the request level is high and captured in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_error", "u_apb.answer_data"]
+reason = "answer held while the acknowledge level is high and taken in pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage"]
+reason = "APB reset port into its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_root", "u_core_reset_sync.first_stage"]
+reason = "core reset port into its own two-stage reset synchronizer; the path to core_reset_root is the scan-mode bypass, closed by scan_mode = 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_reset", "reset_apb"]
+reason = "each domain's reset is synchronized into the other domain to clear the other half of the bridge"
