@@ -266,7 +266,9 @@ APB transfers
 =============
 
 The completer follows APB3. ``apb_pready`` is held low for a few ``pclk`` cycles
-while a transfer crosses into the core domain and back. A transfer completes
+while a transfer crosses into the core domain and back. ``apb_prdata`` changes
+only in the cycle in which ``apb_pready`` is high, and holds its value between
+transfers. A transfer completes
 with ``apb_pslverr`` high and has no effect when:
 
 * its address is not in the register map,

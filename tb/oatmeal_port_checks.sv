@@ -117,6 +117,9 @@ module oatmeal_port_checks (
     patch_beat_before = {patch_tlast, patch_tdata};
   end
 
+  logic [31:0] prdata_before;
+  bit          prdata_held;
+
   // apb domain
   always @(posedge pclk) begin
     if (presetn !== 1'b1) begin
@@ -139,6 +142,12 @@ module oatmeal_port_checks (
           complain($sformatf("apb_prdata is unknown at the end of a read of %h", apb_paddr));
       end
     end
+
+    // read data moves only with the completion of a transfer
+    if (apb_armed && presetn === 1'b1 && prdata_held && apb_pready !== 1'b1 && apb_prdata !== prdata_before)
+      complain($sformatf("apb_prdata changed from %h to %h outside a completion", prdata_before, apb_prdata));
+    prdata_before = apb_prdata;
+    prdata_held = presetn === 1'b1;
 
     // requester side of the bench: setup then access, request held while waiting
     if (presetn === 1'b1 && apb_low_edges == 0) begin
