@@ -119,6 +119,14 @@ module oatmeal_array #(
     end
   end
 
+  // a stall inside a wave holds the wave bit but not its select, so each column
+  // drains once per wave
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_select_check
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !(drain_select_q[column] && $past(drain_select_q[column])))
+      else $error("column %0d selected in two consecutive cycles", column);
+  end
+
   // next tile's biases
   for (genvar row = 0; row < ROWS; row++) begin : g_bias
     logic        bias_clock;
