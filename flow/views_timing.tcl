@@ -1,0 +1,46 @@
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+set corner $::env(CORNER)
+if {$corner ni {SS TT FF}} {
+  error "CORNER must be SS, TT or FF, not '$corner'"
+}
+set views $results/views
+file mkdir $views
+
+# one corner per session, so that no view takes another corner's delays
+foreach vt $vt_names {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+# the SRAM macros have a typical view only, which serves every corner
+foreach macro $macro_masters {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $results/6_final.odb
+set ::clock_tree_built 1
+
+# model constraints: the port driver would be counted into every arc of the model, so it is left out
+set in [open $func_sdc]
+set lines [split [read $in] \n]
+close $in
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+if {[string match *set_driving_cell* [join $kept \n]]} {
+  error "$func_sdc sets a driving cell in a form that the model constraints cannot leave out"
+}
+set model_sdc $results/views_model.func.sdc
+set out [open $model_sdc w]
+puts $out [join $kept \n]
+close $out
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+
+# parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+report_parasitic_annotation
+
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+puts "views: $corner model and parasitics in $views"
