@@ -24,7 +24,7 @@ SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) tools/tool
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/grid.tcl
 PLACE_SCRIPTS = flow/global_place.tcl flow/scan.tcl flow/repair.tcl flow/clone.tcl flow/broadcast.tcl signoff/oatmeal_vqa.toml
 CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl
-ROUTE_SCRIPTS = flow/global_route.tcl flow/detail_route.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/drain_balance.tcl flow/eco_shift.tcl
 FINAL_SCRIPTS = flow/fill.tcl flow/final.tcl flow/merge_gds.py signoff/oatmeal_vqa.toml
 
 .PHONY: synth floorplan place cts route final clean-flow FORCE
@@ -85,6 +85,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	$(call run_stage,5_1_global_route,flow/global_route.tcl)
 	$(call run_stage,5_2_detail_route,flow/detail_route.tcl)
+	$(call run_stage,5_3_eco_shift,flow/eco_shift.tcl)
+	$(call run_stage,5_4_eco,flow/eco.tcl)
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
@@ -105,10 +107,11 @@ clean-flow:
 # project checks of the layout: clones, drain stage balance, clocks, floorplan and scan targets
 FAULTS = tests/cases/faults
 FAULT_BUILD = $(BUILD)/faults
-ROUTED = $(BUILD)/5_2_detail_route.odb
+ROUTED = $(BUILD)/5_4_eco.odb
+ROUTED_DRC = $(BUILD)/reports/5_4_eco_drc.rpt
 SPEF ?=
 
-.PHONY: clone-record stage-slack clock-report design-check check-faults
+.PHONY: clone-record stage-slack clock-report design-check route-gate check-faults
 
 clone-record: $(STAMPS)/place.done
 	DATABASE=$(BUILD)/3_3_clone.odb $(PNR) scripts/clone_record.tcl
@@ -120,6 +123,12 @@ clock-report: $(STAMPS)/route.done
 	for mode in func shift; do for corner in slow fast; do \
 	  DATABASE=$(ROUTED) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner OUTPUT=$(BUILD)/reports/clock.$$mode.$$corner.csv \
 	  $(PNR) scripts/clock_report.tcl || exit 1; done; done
+
+# routed database: router violations, unrouted nets, macros, supply pins and the flow's own slack in each mode
+route-gate: $(STAMPS)/route.done
+	status=0; for mode in func shift; do \
+	  DATABASE=$(ROUTED) DRC_REPORT=$(ROUTED_DRC) SDC=constraints/$(DESIGN).$$mode.sdc $(PNR) scripts/route_gate.tcl || status=1; \
+	done; exit $$status
 
 design-check: $(STAMPS)/route.done
 	DATABASE=$(BUILD)/2_1_floorplan.odb $(PNR) scripts/design_check.tcl
@@ -143,6 +152,7 @@ check-faults: $(STAMPS)/route.done
 	$(call fault_database,$(ROUTED),layout_edits)
 	$(call fault_database,$(ROUTED),slvt_edits)
 	$(call fault_database,$(BUILD)/3_2_repair.odb,no_broadcast)
+	$(call fault_database,$(ROUTED),route_edits)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/floorplan_edits.odb $(PNR) scripts/design_check.tcl,design_floorplan,^utilization.*FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/layout_edits.odb $(PNR) scripts/design_check.tcl,design_layout,^notch.*FAIL ^keep-outs.*FAIL ^orientation.*FAIL ^pins.*FAIL mixes.clocks ends.on unbalanced ^routing.*FAIL)
 	$(call expect_failure,SETTINGS=$(FAULTS)/settings.tcl DATABASE=$(ROUTED) $(PNR) scripts/design_check.tcl,design_settings,^settings.*FAIL ^layer-settings.*FAIL)
@@ -152,6 +162,7 @@ check-faults: $(STAMPS)/route.done
 	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb SDC=$(FAULTS)/stage_uncertainty.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_spread,^stage.spread stage.slack:.FAIL)
 	$(call expect_failure,DATABASE=$(BUILD)/4_1_cts.odb SDC=$(FAULTS)/clock_slew_limit.sdc CORNER=slow $(PNR) scripts/clock_report.tcl,clock_slew,limit.5.0.ps.FAIL)
 	$(call expect_failure,DATABASE=$(BUILD)/3_2_repair.odb CORNER=slow $(PNR) scripts/clock_report.tcl,clock_no_tree,has.no.clock.tree)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/route_edits.odb DRC_REPORT=$(FAULTS)/route_drc.rpt SDC=$(FAULTS)/route_slack.sdc PENDING=/dev/null $(PNR) scripts/route_gate.tcl,route_gate,drc.*FAIL unrouted.*FAIL macros.*FAIL supply.*FAIL setup_.*FAIL hold_.*FAIL)
 
 # simulations and equivalence of the netlists
 .PHONY: scan-shift reset-x equiv equiv-broken
@@ -178,7 +189,7 @@ FINAL_DB = $(BUILD)/6_final.odb
 
 .PHONY: signoff project-checks
 signoff: $(STAMPS)/final.done
-	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) project-checks || status=1; exit $$status
 
 project-checks: $(STAMPS)/final.done
@@ -194,3 +205,17 @@ project-checks: $(STAMPS)/final.done
 	sim/scan_shift.sh $(BUILD)/6_final.v
 	sim/reset_x.sh
 	tools/equiv.sh
+
+.PHONY: views
+views: $(STAMPS)/final.done
+	rm -rf $(BUILD)/views
+	@mkdir -p $(BUILD)/logs
+	$(PNR) flow/views.tcl > $(BUILD)/logs/views.log 2>&1 || { tail -20 $(BUILD)/logs/views.log; exit 1; }
+	CORNER=SS $(PNR) flow/views_timing.tcl > $(BUILD)/logs/views_SS.log 2>&1 || { tail -20 $(BUILD)/logs/views_SS.log; exit 1; }
+	CORNER=TT $(PNR) flow/views_timing.tcl > $(BUILD)/logs/views_TT.log 2>&1 || { tail -20 $(BUILD)/logs/views_TT.log; exit 1; }
+	CORNER=FF $(PNR) flow/views_timing.tcl > $(BUILD)/logs/views_FF.log 2>&1 || { tail -20 $(BUILD)/logs/views_FF.log; exit 1; }
+	cp $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).gds
+	$(PYTHON_EXE) flow/views_gds.py $(BUILD)/views/$(DESIGN).gds $(BUILD)/views_reference.txt
+	sta -no_init -no_splash -exit flow/views_check.tcl > $(BUILD)/logs/views_check.log 2>&1; status=$$?; \
+	grep -E '^(views check|Error)' $(BUILD)/logs/views_check.log; \
+	[ $$status -eq 0 ] && grep -q '^views check: every view passed' $(BUILD)/logs/views_check.log

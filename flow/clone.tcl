@@ -141,6 +141,7 @@ foreach plan $plans {
 }
 
 # inputs last, because a clone's scan input can sit on the tree of another broadcast register
+# each clone joins the chain just ahead of its original, so scan still reaches every flip-flop
 foreach pair $cloned {
   lassign $pair clone register
   foreach pin {D CLK SE SI} {
@@ -149,8 +150,51 @@ foreach pair $cloned {
       [$clone findITerm $pin] connect $net
     }
   }
+  [$register findITerm SI] connect [[register_output $clone] getNet]
 }
 puts "clone: [llength $cloned] clones of [llength $plans] registers"
+
+# the chain successor of a net: a scan input or a scan output gate, behind buffers and inverters
+proc chain_successor {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          lappend found $inst
+        } elseif {[string match scan_out_gate_* [$inst getName]]} {
+          lappend found ""
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $found] != 1} {
+    error "a scan chain branches or breaks at net [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+# the stitching record again, walked from each scan input port
+set out [open $reports/scan_chains.txt w]
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set chain {}
+  set inst [chain_successor [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  while {$inst ne ""} {
+    lappend chain $inst
+    set inst [chain_successor [[register_output $inst] getNet]]
+  }
+  puts $out "chain $index length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
+}
+close $out
 
 # legalize and re-time
 global_connect

@@ -1,6 +1,36 @@
 source flow/settings.tcl
 load_stage 3_3_clone
 
+# each sram clock gate drives its macro's clock pin alone, and at x2 that pin read 150 to 215 ps of slew at the slow
+# corner: the gate is made the strongest of its kind and stands beside the pin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked by a clock gate of its own"
+  }
+  replace_cell [get_cells [$gate getName]] [get_lib_cells */$macro_clock_gate]
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  set width [[$gate getMaster] getWidth]
+  set offset [expr {round($macro_halo * $dbu)}]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $offset - $width}]
+  } else {
+    set x [expr {[$box xMax] + $offset}]
+  }
+  $gate setLocation $x $y
+}
+detailed_placement
+
 # the sram clock pins leave their gates while the tree is built, so the tree builder does not give them a macro tree of their own
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {

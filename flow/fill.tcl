@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 5_2_detail_route
+load_stage 5_4_eco
 
 filler_placement $fill_masters
 global_connect

@@ -9,6 +9,9 @@ link_design $design
 read_sdc $func_sdc
 set_wire_values
 
+# scan flip-flops in place of the plain ones, before sizing, because they are larger
+replace_scan_flops
+
 # size of the l-shaped core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -75,8 +78,5 @@ puts $out [format "starting utilization %.3f" [expr {($cell_area + $macro_area) 
 puts $out [format "core %.1f um2 as three quarters of %.3f x %.3f um" $core_area $quarter_width $quarter_height]
 puts $out [format "die %.3f x %.3f um, notch from x %.3f and y %.3f" $die_width $die_height $notch_x $notch_y]
 close $out
-
-# scan flip-flops in place of the plain ones
-replace_scan_flops
 
 save_stage 2_1_floorplan

@@ -5,7 +5,9 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion
 
+# slew and load again on the routed wires, because the placement estimate missed long rebuffered nets and the scan enable tree
 estimate_parasitics -global_routing
+repair_design -case_ports -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

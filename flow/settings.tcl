@@ -49,6 +49,8 @@ set grid_top_pitch 6.0
 set grid_top_offset 1.0
 set grid_stack_cut_pitch {0.078 0.078}
 set grid_top_cut_pitch {0.114 0.114}
+# the m6 and m7 pads of the m5 to m8 stacks stand across their layer's direction: six rows keep them under the 0.64 um maximum width
+set grid_stack_max_rows 6
 
 # routing layers
 set signal_layers M2-M7
@@ -64,12 +66,22 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_gate ICGx5_ASAP7_75t_R
 
 # repair
 set setup_margin 0
 set hold_margin 5
 # extraction took up to 14 ps of hold from the sram inputs after global routing, so routing repairs with more
 set route_hold_margin 15
+# percent of the slew and load limits kept in hand from global routing on
+set route_slew_margin 10
+# the routed-database repairs time what sign-off extracts; functional hold is only mended where it misses, while
+# shift hold from the scan input ports keeps a margin, because sign-off read up to 5 ps less there at the fast corner
+set eco_slew_margin 5
+set eco_hold_margin 0
+set eco_shift_hold_margin 5
+# the last rerouting moves setup by a few ps, and nothing after it can mend setup
+set eco_setup_margin 5
 
 # filler
 set fill_masters {}

@@ -1,0 +1,83 @@
+Layout runs
+===========
+
+Every run is the full design at eight columns. Setup and hold are the flow's
+own figures at the last stage reached (setup at the slow corner, hold at the
+worst corner, in ps, with extracted wires from detailed routing on and global
+routes before it). Overflow is that of global routing. Cell area counts
+standard cells without fill and taps. Runs c1 to c5 are the closure runs
+recorded in ``closure_first.rst``. Each was checked by
+``signoff run --only slack,electrical,clocks`` where a sign-off figure is
+given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Description
+     - Stage reached
+     - WNS
+     - TNS
+     - Worst hold
+     - Overflow
+     - Router DRC
+     - Cells, area
+   * - first
+     - first routed layout, before the clone step, with its whole sign-off
+       (``signoff_first.rst``)
+     - final
+     - +0.9 (sign-off)
+     - 0
+     - -4.9 (sign-off, shift, FF)
+     - not recorded
+     - 0
+     - 85,163 cells, 13,310 um2
+   * - c1
+     - core sized with scan flip-flops in, slew and load repair on global
+       routes
+     - detailed route
+     - +1.7
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - not recorded
+   * - c2
+     - c1 with the routed-database ECO stages, functional first
+     - functional and shift ECO
+     - +9.7 after the functional ECO
+     - 0
+     - -8.7 in shift before its ECO, +9.7 after
+     - 0
+     - 0
+     - not recorded
+   * - c3
+     - c2 with six-row M5 to M8 power vias and the SRAM clock gates at x5
+       beside their macros
+     - final
+     - -4.4 (sign-off -1.2, one endpoint)
+     - -4.4
+     - +14.7 (sign-off: every hold item passes)
+     - 0
+     - 0
+     - 86,180 cells, 13,580 um2
+   * - c4
+     - c3 with the shift ECO ahead of the functional one, which keeps 5 ps of
+       setup in hand
+     - final
+     - +5.6
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 86,207 cells, 13,581 um2
+   * - c5
+     - c4 with slew repair of the scan enable tree in the shift ECO, case
+       analysis lifted
+     - final, whole sign-off
+     - +5.6 (sign-off +6.3)
+     - 0
+     - +14.7 (sign-off +12.9)
+     - 0
+     - 0
+     - 86,208 cells, 13,436 um2 (sign-off)
