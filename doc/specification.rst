@@ -263,7 +263,7 @@ The reduction length is ``K = KERNEL^2 x 8 x IN_GROUPS``, or ``KERNEL^2`` with
 FROM_QUEUE. Element ``k`` runs over ``(ky, kx, gi, ci)`` with ``ci`` fastest, then
 ``gi``, ``kx`` and ``ky``. For output pixel ``(oy, ox)`` it reads input pixel
 ``iy = oy x STRIDE + ky - PAD``, ``ix = ox x STRIDE + kx - PAD``, and zero where
-that lies outside the input. Padding of a FROM_QUEUE layer gives the array
+that lies outside the input. Only the first layer reads the queue. Padding of a FROM_QUEUE layer gives the array
 operand 0, which is luma 128. Only the last layer may be TO_POOL, and each
 layer's input is the previous layer's output. A descriptor outside these
 ranges, or with ``K < COLUMNS``, gives unspecified scores.
@@ -376,7 +376,7 @@ parameters are read from cycle ``F + FLUSH + 2``, with ``FLUSH`` the larger of
 with ``wave_write_in`` 0 and the first tile's biases, after at least
 ``8 + COLUMNS`` cycles of zeros. The first tile starts in the preload wave
 cycle. ``head_release`` pulses in cycle ``S - 1`` of the tile that reads the last
-output row of the last layer that reads the queue, once its last queue read has
+output row of the layer that reads the queue, once its last queue read has
 returned, or in cycle ``F`` when no layer reads the queue. ``busy`` and the array
 enable fall 17 cycles after the last wave, after the last word is written and
 the pool has taken the result.
@@ -532,3 +532,71 @@ through its test enable, the reset synchronizers are bypassed, and each clock
 shifts its own chains: sixteen chains, none mixing ``clk`` and ``pclk``.
 ``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. Scan shift must be
 followed by a core reset.
+
+Floorplan
+=========
+
+The die is an L: a rectangle of 246.240 x 209.520 um with its northeast
+quarter, from x = 125.280 um and y = 106.920 um, left out for the decoder's
+frame writer. The core is the same L 2.16 um inside the die, three quarters of
+120.960 x 102.600 um, or 37,231.5 um2. It was sized from the synthesized
+netlist after the scan swap: 11,855.4 um2 of cells and 11,597.0 um2 of macros
+over 63% give 37,228 um2, and the quarter's aspect ratio of 1.18 leaves room
+for the macro columns of the northwest leg. This outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - northwest leg
+     - six activation macros (side A 0 to 3, side B 0 and 1) in three columns of
+       two, and both queue macros against the notch's west-facing edge, all
+       flush with the north edge; the activation feeder below them
+   * - southwest quarter
+     - the PE array with its skew registers; activation macros side B 2 and 3
+       on the west edge, pins east
+   * - inner corner
+     - patch intake, at the patch pins
+   * - southeast leg
+     - the four weight macros in two facing columns at the east edge, weight
+       feeder and requantizer between them and the array; sequencer, registers,
+       APB bridge and the pool with its macro near the south pins
+
+Macros stand in N or FN orientation with their pin edges facing the logic.
+The channels between macro columns are 11.1 um in the northwest leg and
+22.2 um between the weight columns, against a minimum of 5 um, so each SRAM
+input has room for the hold buffers that its 50 ps of hold needs. Halos are
+2 um.
+
+The patch stream's pins lie on the notch's two inner edges, 0.1 um inside the
+die. The score stream, APB, both clocks and resets and the scan ports lie on
+the south edge. Signals route on M2 to M7.
+
+Power grid
+==========
+
+VDD and VSS run as M1 and M2 rails on the cell rows, M5 straps 0.12 um wide
+at a 2.7 um pitch, and M8 and M9 straps 2 um wide at a 6 um pitch. The M9
+straps are the block's supply pins. The M5 pitch was halved from 5.4 um after
+the array region dropped 5% on VDD in a placement trial. Via stacks from M5
+to M8 are limited to six rows of cuts, which keeps their M6 and M7 pads under
+the 0.64 um maximum width, and the M6 to M7 and M8 to M9 cuts use the pitches
+that the kit's spacing rules need.
+
+The drop is analysed with the chip's bumps modelled as feed points on the M9
+straps, 50 um apart for each rail and checkered between the rails, and every
+SRAM counted at 3 mW on top of its Liberty power.
+
+Clock tree
+==========
+
+``clk`` has one tree from the south pin, built with BUFx4, BUFx8 and BUFx12f
+buffers under a skew bound of 30 ps, and its wires are estimated on M5. The
+SRAM clock pins are taken off the net while the tree is built, so that the
+tree builder does not give them a macro tree of their own, and are joined to
+the register tree afterwards. Each SRAM wrapper's clock gate is the strongest
+ICG cell and stands beside its macro's clock pin. The broadcast registers
+(array enable, wave bits, drain selects, row biases) are cloned from placed
+timing before the tree is built, so the tree reaches each clone near its
+loads. ``pclk`` has its own tree.

@@ -87,7 +87,10 @@ Counts have 8 digits. Unused descriptors and unused weight words are 0.
      - reference network, 6 patches in frames of 2, WINDOW 2
    * - ``requant``
      - seven phases of one- and two-layer networks that reach the requantization
-       extremes, WINDOW 1 and one patch a frame
+       extremes, WINDOW 1 and one patch a frame; a three-layer network whose score
+       follows bits 24 to 31 of every layer-1 accumulator in every column; a
+       four-layer network on non-square maps with padding at the right and bottom
+       edges; window means at both ends of the score range with WINDOW 16
    * - ``luma``
      - a three-layer network whose score is the mean luma minus 128 in Q8.8, on
        flat patches of 127, 128, 255 and 0 and on patterns

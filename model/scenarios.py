@@ -2,7 +2,7 @@ from dataclasses import dataclass
 
 import patches
 import reference
-from network import DESCRIPTOR_SLOTS, Descriptor, LayerSpec, Network, memory_image, run_layer
+from network import DESCRIPTOR_SLOTS, Descriptor, LayerSpec, Network, memory_image, run_layer, wrap
 from patches import flat, natural, with_block
 from reference import hidden_parameters, pool_layer, pre_bias_sums, table_of
 from source import Source
@@ -174,6 +174,58 @@ def requant_hidden_network(relu):
     return [uniform_layer(first, REQUANT_HIDDEN), pool]
 
 
+# layer 1 of the wide network: channels 0 to 3 sit 2^15 below a top byte, so the sign of
+# the patch sum sets every bit from 24 up; channels 4 to 7 hold a top byte with bit 29 set
+# and round up or down with the patch
+WIDE_BIASES = [0x1FFF8000, 0x3FFF8000, 0x7FFF8000, 0xDFFF8000,
+               0x3F7F0000, 0xA5810000, 0x7A7F0000, 0x2C800000]
+
+
+def wide_network():
+    """every layer 1 value moves the score, in the same direction, through positive weights"""
+    first = queue_descriptor(out_width=8, out_height=8, weight_base=0, param_base=960)
+    second = Descriptor(kernel=2, stride=2, in_width=8, in_height=8, out_width=4,
+                        out_height=4, weight_base=16, param_base=968)
+    third = Descriptor(kernel=4, stride=1, to_pool=1, in_width=4, in_height=4,
+                       weight_base=48, param_base=976)
+    weights = [[20 + (5 * channel + 7 * element) % 80 for element in range(16)]
+               for channel in range(4)]
+    weights += [[17 * ((3 * channel + 5 * element) % 15 - 7) or 9 for element in range(16)]
+                for channel in range(4, 8)]
+    biases = [wrap(bias, 32) for bias in WIDE_BIASES]
+    scales = [1 << (channel % 3) for channel in range(8)]
+    shifts = [24 + channel % 3 for channel in range(8)]
+    hidden = LayerSpec(first, weights, biases, scales, shifts)
+    # channel 0 adds the 32 inputs and divides by 32, so a step of 32 in any input moves it
+    # by one; channel c adds the four pixels of input channel c and divides by 4
+    rows = [[1] * 32] + [[int(element % 8 == channel) for element in range(32)]
+                         for channel in range(1, 8)]
+    middle = LayerSpec(second, rows, [0] * 8, [1] * 8, [5] + [2] * 7)
+    pool = LayerSpec(third, [[1] * 128, [0] * 128], [0, 200], [1, 1], [0, 0])
+    return [hidden, middle, pool]
+
+
+def edge_network(source, calibration):
+    """non-square maps whose right and bottom padding falls inside the activation memory"""
+    first = queue_descriptor(relu=1, out_width=6, out_height=3, weight_base=100, param_base=900)
+    second = Descriptor(kernel=3, stride=1, pad=1, relu=1, in_width=6, in_height=3,
+                        out_width=6, out_height=3, weight_base=116, param_base=908)
+    third = Descriptor(kernel=3, stride=2, pad=1, relu=1, in_width=6, in_height=3,
+                       out_width=4, out_height=2, weight_base=188, param_base=916)
+    fourth = Descriptor(kernel=4, stride=1, to_pool=1, in_width=4, in_height=2,
+                        weight_base=260, param_base=924)
+    layers = []
+    inputs = calibration
+    for descriptor in (first, second, third):
+        weights = [[source.spread(30) for _ in range(descriptor.reduction)] for _ in range(8)]
+        sums = pre_bias_sums(descriptor, weights, inputs)
+        layers.append(LayerSpec(descriptor, weights, *hidden_parameters(source, sums)))
+        inputs = [run_layer(table_of(layers[-1]), item) for item in inputs]
+    rows = [[source.spread(40) for _ in range(fourth.reduction)] for _ in range(2)]
+    layers.append(pool_layer(fourth, rows, inputs, 6000))
+    return layers
+
+
 def requant():
     source = Source(reference.SEED * 1000 + 3)
     frame = 3000
@@ -189,6 +241,24 @@ def requant():
         patch_list = [with_block(source, block_for(total)) for total in sums]
         phases.append(Phase([layer], 1, frames_of(frame, [[patch] for patch in patch_list])))
         frame += len(patch_list)
+
+    patch_list = [flat(128), flat(0), flat(255)] + [natural(source, kind) for kind in
+                                                    ("gradient", "edge", "texture", "blobs")]
+    phases.append(Phase(wide_network(), 1, frames_of(frame, [[patch] for patch in patch_list])))
+    frame += len(patch_list)
+
+    layers = edge_network(source, calibration_set(source, 16))
+    patch_list = [natural(source) for _ in range(6)]
+    phases.append(Phase(layers, 1, frames_of(frame, [[patch] for patch in patch_list])))
+    frame += len(patch_list)
+
+    # window means at both ends of the score range, with weight sums in the thousands
+    descriptor = queue_descriptor(to_pool=1, weight_base=0, param_base=1016)
+    layer = uniform_layer(descriptor, [(0, 1, 65535, 0), (255, 0, 1, 0)])
+    frame += 1000
+    sums = [2032] * 9 + [-2048] * 18 + [1, -1, 2032]
+    patch_list = [with_block(source, block_for(total)) for total in sums]
+    phases.append(Phase([layer], 16, frames_of(frame, [[patch] for patch in patch_list])))
     return phases
 
 

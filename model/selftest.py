@@ -252,10 +252,29 @@ def outcome(name):
 @check
 def scenario_coverage():
     phases, pool, summaries, words = outcome("requant")
-    assert all(word["frames"] == 1 and not word["cut"] for word in words)
+    assert not any(word["cut"] for word in words)
+    assert all(word["frames"] == 1 for word in words[:-summaries[-1].scores])
     scores = {word["score"] for word in words}
     assert {32767, -32768, 16384}.issubset(scores), sorted(scores)
     assert any(word["zero"] for word in words)
+    means = words[-summaries[-1].scores:]
+    assert max(word["score"] for word in means) == 32767
+    assert min(word["score"] for word in means if word["frames"] == 16) == -32768
+
+    # every channel and pixel of the wide network's layer 1 has bit 29 set for some patch
+    wide = phases[-3]
+    table = LayerTable.load(wide.memory(), wide.layers[0].descriptor)
+    seen = set()
+    for header, patch in parse(wide.beats).packets:
+        for out_y in range(8):
+            for out_x in range(8):
+                vector = gather(table.descriptor, patch, out_y, out_x)
+                for channel in range(8):
+                    total = table.biases[channel] + sum(
+                        weight * value for weight, value in zip(table.weights[channel], vector))
+                    if wrap(total, 32) >> 29 & 1:
+                        seen.add((channel, out_y, out_x))
+    assert len(seen) == 8 * 8 * 8, len(seen)
 
     phases, pool, summaries, words = outcome("window_long")
     last_phase = words[-summaries[-1].scores:]

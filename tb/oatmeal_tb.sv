@@ -842,6 +842,90 @@ module oatmeal_tb;
         apb_expect(ADDRESS_DESCRIPTOR + 16'(4 * i), 32'h0, $sformatf("%s descriptor %0d word %0d", what, i / 4, i % 4));
     endtask
 
+    // cycles between patch starts of the loaded network, with patches waiting and the pool free
+    static function automatic longint schedule_patch_cycles();
+      longint total;
+      int reduction;
+      int width;
+      int height;
+      int groups;
+      int pixel_tiles;
+      int last_width;
+      logic [31:0] word0;
+      logic [31:0] word1;
+      logic [31:0] word2;
+      total = 0;
+      last_width = 0;
+      for (int n = 0; n < int'(config_buffer[0][3:0]) && n < 8; n++) begin
+        word0 = config_buffer[2 + 4 * n];
+        word1 = config_buffer[3 + 4 * n];
+        word2 = config_buffer[4 + 4 * n];
+        reduction = int'(word0[3:0]) * int'(word0[3:0]);
+        if (!word0[10])
+          reduction = reduction * 8 * int'(word2[4:0]);
+        width = word0[11] ? 1 : int'(word1[21:16]);
+        height = word0[11] ? 1 : int'(word1[29:24]);
+        groups = word0[11] ? 1 : int'(word2[12:8]);
+        pixel_tiles = (width + columns - 1) / columns;
+        total += longint'(height * pixel_tiles * groups) * longint'((reduction > 5 ? reduction : 5) + 8);
+        if (!word0[10] && n != 0)
+          total += 17 + last_width;
+        last_width = width - columns * (pixel_tiles - 1);
+      end
+      return total + ((columns - 4 > 5) ? columns - 4 : 5) + 31;
+    endfunction
+
+    // With the queue full and the source waiting, a slot is freed at the same point of
+    // every patch, so packets that both waited for a slot end one patch period apart
+    // unless a window delayed a start. A packet counts as waiting when it ended more than
+    // four packet times after the one before.
+    static task automatic check_patch_period(input string what);
+      longint expected;
+      longint interval;
+      longint shortest;
+      bit waited_before;
+      int counted;
+      expected = schedule_patch_cycles();
+      shortest = 0;
+      counted = 0;
+      waited_before = 1'b0;
+      for (int i = 1; i < packet_end_cycles.size(); i++) begin
+        interval = packet_end_cycles[i] - packet_end_cycles[i - 1];
+        if (waited_before && interval > 4 * 65) begin
+          $display("oatmeal_tb: %s: packet %0d ended %0d clk cycles after the one before", what, i, interval);
+          if (counted == 0 || interval < shortest)
+            shortest = interval;
+          counted++;
+        end
+        waited_before = interval > 4 * 65;
+      end
+      if (counted < 2)
+        fail($sformatf("%s: %0d packet intervals under backpressure, too few to check the patch period", what, counted));
+      if (shortest != expected)
+        fail($sformatf("%s: shortest packet interval under backpressure %0d clk cycles, the schedule gives %0d", what,
+                       shortest, expected));
+      $display("oatmeal_tb: %s: patch period %0d clk cycles as scheduled", what, expected);
+    endtask
+
+    // A core reset with APB idle must leave the last read data on apb_prdata.
+    static task automatic core_reset_apb_idle(input string what);
+      logic [31:0] data;
+      apb_read(ADDRESS_ID, data);
+      if (data == 32'b0)
+        fail($sformatf("%s: ID reads 0", what));
+      pclk_cycles(2);
+      set_core_reset(1'b0);
+      #(RESET_MIN);
+      pclk_cycles(4);
+      if (apb_prdata !== data)
+        fail($sformatf("%s: apb_prdata went from %h to %h with no transfer", what, data, apb_prdata));
+      set_core_reset(1'b1);
+      core_released();
+      pclk_cycles(10);
+      if (apb_prdata !== data)
+        fail($sformatf("%s: apb_prdata went from %h to %h with no transfer", what, data, apb_prdata));
+    endtask
+
     // runs
     static task automatic run_workload();
       longint cycles;
@@ -853,6 +937,7 @@ module oatmeal_tb;
       ready_mode = READY_ALWAYS;
       gap_percent = 0;
       run_scenario("workload", 1'b0, 1'b0);
+      check_patch_period("workload");
 
       // Throughput: clk cycles between consecutive score handshakes of one
       // phase, over the patches queued between the frame ends they close. The
@@ -1418,6 +1503,7 @@ module oatmeal_tb;
     static task automatic run_core_reset();
       power_up(1'b0);
       read_columns();
+      core_reset_apb_idle("core reset with apb idle");
       gap_percent = 5;
       gap_max = 3;
       ready_mode = READY_ALWAYS;
