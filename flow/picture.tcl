@@ -20,4 +20,4 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy $wire
   }
 }
-save_image -resolution 0.25 $::env(IMAGE)
+save_image -resolution 0.4 $::env(IMAGE)
