@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/broadcast.tcl
+source flow/scan.tcl
 load_stage 3_2_repair
 estimate_parasitics -placement
 
@@ -141,16 +142,14 @@ foreach plan $plans {
 }
 
 # inputs last, because a clone's scan input can sit on the tree of another broadcast register
-# each clone joins the chain just ahead of its original, so scan still reaches every flip-flop
 foreach pair $cloned {
   lassign $pair clone register
-  foreach pin {D CLK SE SI} {
+  foreach pin {D CLK SE} {
     set net [[$register findITerm $pin] getNet]
     if {$net ne "NULL"} {
       [$clone findITerm $pin] connect $net
     }
   }
-  [$register findITerm SI] connect [[register_output $clone] getNet]
 }
 puts "clone: [llength $cloned] clones of [llength $plans] registers"
 
@@ -183,15 +182,41 @@ proc chain_successor {net} {
   return [lindex $found 0]
 }
 
-# the stitching record again, walked from each scan input port
-set out [open $reports/scan_chains.txt w]
-for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
-  set chain {}
-  set inst [chain_successor [[$block findBTerm "scan_in\[$index\]"] getNet]]
-  while {$inst ne ""} {
-    lappend chain $inst
-    set inst [chain_successor [[register_output $inst] getNet]]
+# the chains walked from each scan input port
+proc scan_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set chain {}
+    set inst [chain_successor [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    while {$inst ne ""} {
+      lappend chain $inst
+      set inst [chain_successor [[register_output $inst] getNet]]
+    }
+    dict set chains $index $chain
   }
+  return $chains
+}
+
+# each clone joins the end of the shortest core chain, so scan reaches every flip-flop and the chains stay balanced
+set lengths {}
+dict for {index chain} [scan_chains] {
+  if {$index != $scan_apb_chain} {
+    dict set lengths $index [llength $chain]
+  }
+}
+foreach pair $cloned {
+  set clone [lindex $pair 0]
+  set shortest [lindex [lsort -integer -stride 2 -index 1 $lengths] 0]
+  set gate [$block findInst scan_out_gate_$shortest]
+  [$clone findITerm SI] connect [[$gate findITerm A] getNet]
+  [$gate findITerm A] connect [[register_output $clone] getNet]
+  dict incr lengths $shortest
+}
+
+# the stitching record again, from the netlist
+set out [open $reports/scan_chains.txt w]
+dict for {index chain} [scan_chains] {
   puts $out "chain $index length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
 }
 close $out
