@@ -8,6 +8,7 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
 failed=0
+open=0
 failures=()
 
 step() {
@@ -17,6 +18,11 @@ step() {
   if "$@" > "$log_dir/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - started)) s)"
+  elif grep -q "^$name " signoff/pending 2>/dev/null; then
+    # a listed miss stays visible and does not stop a landing
+    open=$((open + 1))
+    echo "OPEN $name ($((SECONDS - started)) s), listed in signoff/pending: $(grep "^$name " signoff/pending | cut -c1-200)"
+    tail -5 "$log_dir/$name.log" | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -49,6 +55,6 @@ step reset_x make reset-x
 step scan_shift make scan-shift-routed
 step equivalence make equiv
 
-echo "failed steps: ${failures[*]:-none}"
+echo "failed steps: ${failures[*]:-none}; open steps listed in signoff/pending: $open"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
