@@ -187,24 +187,31 @@ ci:
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 FINAL_DB = $(BUILD)/6_final.odb
 
-.PHONY: signoff project-checks
+.PHONY: signoff project-checks final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift
 signoff: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) project-checks || status=1; exit $$status
+	$(MAKE) -k project-checks || status=1; exit $$status
 
-project-checks: $(STAMPS)/final.done
+# each check runs even when another fails
+project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x equiv
+
+final-stage-slack: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl
+final-clone-record: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) $(PNR) scripts/clone_record.tcl
+final-clocks: $(STAMPS)/final.done
 	for mode in func shift; do for corner in slow fast; do \
 	  DATABASE=$(FINAL_DB) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner OUTPUT=runs/clock.$$mode.$$corner.csv \
 	  $(PNR) scripts/clock_report.tcl || exit 1; done; done
+final-design-check: $(STAMPS)/final.done
 	DATABASE=$(BUILD)/2_1_floorplan.odb $(PNR) scripts/design_check.tcl
 	DATABASE=$(FINAL_DB) $(PNR) scripts/design_check.tcl
+final-slvt: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) $(PNR) scripts/slvt_share.tcl
+sram-power:
 	python3 scripts/sram_power.py $(SIGNOFF_OUT) signoff/$(DESIGN).toml runs/sram_power.csv
+final-scan-shift: $(STAMPS)/final.done
 	sim/scan_shift.sh $(BUILD)/6_final.v
-	sim/reset_x.sh
-	tools/equiv.sh
 
 .PHONY: views
 views: $(STAMPS)/final.done
