@@ -9,11 +9,10 @@ and time the macro. Port behaviour is specified in *oatmeal-VQA interface*,
 and the units, clocks and modes in *oatmeal-VQA specification*.
 
 Figures come from two runs, named where they are used. The views run is
-``make views`` on the routed block from which the current hand-off views were
-built. The first sign-off run is the first whole run of the sign-off command,
-made on an earlier routing of the block with a smaller outline
-(238.572 by 204.66 um) and the same grid pitches, pin order and supply feed.
-No layout of the block has passed sign-off yet.
+``make views`` on a routed block of the closure runs, from which the hand-off
+views were first built. The final sign-off run is the whole run of the
+sign-off command on the layout built from commit ``fd94ca0``, which gave
+SIGNOFF PASS. The views have not yet been rebuilt from that layout.
 
 Outline
 =======
@@ -115,18 +114,17 @@ listed in the sign-off configuration.
      - Share of the 3%
      - Worst point
    * - ``VDD``
-     - 6.39 mV (0.91%)
-     - 30%
-     - a weight memory macro
+     - 8.03 mV (1.15%)
+     - 38%
+     - weight memory bank 2
    * - ``VSS``
-     - 7.80 mV (1.11%)
+     - 7.87 mV (1.12%)
      - 37%
-     - a clock tree leaf buffer
+     - the result ring macro
 
-These are results of the first sign-off run at the typical corner (0.70 V),
-with 68.3 mW of total power on the throughput workload, and they rest on the
-SRAM estimate given under `Estimates and open items`_. The drop has not been
-measured on the layout of the current views. A chip that feeds the straps
+These are results of the final sign-off run at the typical corner (0.70 V),
+with 69.8 mW of total power on the throughput workload, and they rest on the
+SRAM estimate given under `Estimates and open items`_. A chip that feeds the straps
 more coarsely than assumed here must analyse the block's drop again with its
 own source points.
 
@@ -356,8 +354,9 @@ Estimates and open items
   Liberty power. The power and IR drop figures above are estimates for that
   reason, and activity comes from a simulation without cell delays, so glitch
   power is left out.
-* IR drop and power have been measured only in the first sign-off run, on the
-  earlier routing. They are not measured on the layout of the current views.
+* The views were built from a closure run's layout, not yet from the layout
+  of the final sign-off run; ``make views`` rebuilds them from the current
+  layout.
 * The abstract has not been used by a chip-level router, so access to the
   notch pins through their obstruction cuts is untried.
 * No chip-level timing with these models, or flat with the netlist and SPEF,

@@ -81,3 +81,12 @@ given.
      - 0
      - 0
      - 86,208 cells, 13,436 um2 (sign-off)
+   * - f1
+     - clean checkout of ``fd94ca0``, whole sign-off (``signoff_final.rst``)
+     - final
+     - +12.2 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 86,578 cells, 13,372 um2

@@ -1,0 +1,101 @@
+# oatmeal-VQA
+
+oatmeal-VQA is the no-reference video quality scorer of a decode pipe. It takes
+32x32 luma patches of decoded frames over a 128-bit AXI4-Stream, scores each
+with a quantized convolutional network on an output-stationary systolic array
+of 8 rows by `COLUMNS` = 8 columns of INT8 x INT8 multiply-accumulates, and
+sends one saliency-weighted window score per frame to rate control over a
+64-bit AXI4-Stream. It is one flat ASAP7 block, `oatmeal_vqa`, with 15 SRAM
+macros, a core clock of 1.485 GHz and an APB clock of 200 MHz.
+
+![layout](doc/layout.png)
+
+## Status
+
+The layout built from a clean checkout of commit `fd94ca0` gave **SIGNOFF PASS**
+(28 checks passed, five had nothing to judge); the record is
+`runs/signoff_final.rst` and its figures are in `runs/signoff.csv`. Two of the
+project's own checks missed on that layout and are open below, so the block is
+not yet handed over as fully closed.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +12.2 ps, hold +9.6 ps, both modes, SS/TT/FF | final sign-off, `fd94ca0` |
+| APB clock | 200 MHz, asynchronous | met; crossings listed and checked | final sign-off |
+| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | final sign-off (sdc) |
+| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port skew 4.1 ps | final sign-off |
+| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns (41,416 x columns) | bench `+test=workload`, final sign-off |
+| Cells | about 80,000 | 67,660 synthesized, 86,578 placed | final sign-off |
+| SLVT share | at most 28% | 8.9% of cells | `make project-checks`, `fd94ca0` |
+| Static IR drop | 3% per rail | VDD 1.15%, VSS 1.12% (SRAMs at 3 mW each, estimate) | final sign-off |
+| Starting utilization | 63% over the L | 63.0% | floorplan report, `fd94ca0` |
+| Drain latency | at most 11 cycles | 7 | specification, RTL assertion |
+| Drain stage balance | worst slacks within 70 ps | spread 47.4 ps | `runs/stage_slack.csv` |
+| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | final sign-off, design check |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2%, 98.1%; 27 of 30, 18 of 20 | final sign-off |
+
+## Closed and open
+
+Closed on the signed-off layout: function (bench, coverage, mutants, gate
+simulation), logic (equivalence and RTL checks of sign-off, structure,
+crossings), timing in `func` and `shift` at SS, TT and FF with extracted
+parasitics and 5% OCV, clocks, electrical rules, placement, routing, grid,
+power, IR drop, DRC and LVS; the drain stage balance, the clone record, the
+SLVT share, the scan shift simulation and the four-state reset simulation.
+
+Open:
+
+- Equivalence of the routed netlist with the RTL by the project's equivalence
+  step is inconclusive on 14 cloned drain-select registers; the synthesized
+  netlist is proved, and sign-off's own equivalence checks pass. Listed in
+  `signoff/pending`, so CI reports it as open.
+- The signed-off layout's scan chains are unbalanced (1,148 to 1,193
+  flip-flops), which the design check fails. The clone step was changed
+  afterwards to balance them (15 chains of 1,155 on the placed database); the
+  whole sign-off has not been repeated on that layout.
+- `COLUMNS` is 8, not the 10 whose synthesized count (76,039) comes nearest
+  80,000: no legal layer is wider than eight pixels, so two more columns would
+  never hold a pixel (`runs/synthesis_first.rst`).
+- The scan-mode bypass of the core reset synchronizer was synthesized as a
+  complex gate that case analysis cannot close, so its crossing is listed
+  under scheme `other` and sign-off prints it as not verified.
+- The hand-off views were built from an earlier closure layout and must be
+  rebuilt (`make views`) from the signed-off one. SRAM timing and power rest
+  on the kit's typical-only views and the 3 mW estimate.
+
+RTL freeze: the RTL is frozen at commit `ceae3ce`, with the outline it fixes: a
+die bounding box of 246.240 x 209.520 um with the northeast quarter left out
+from x = 125.280 um and y = 106.920 um, an L-shaped core of three quarters of
+120.960 x 102.600 um (37,231.5 um2), and 63.0% starting utilization over the
+L. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The block has one level, so flat timing across a
+hierarchy does not arise.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with floorplan and clocking.
+- `doc/interface.rst`: ports, registers, packet and score formats, resets.
+- `doc/design_review.rst`: review findings and what covers each.
+- `doc/integration.rst`: notes for chip integration and the hand-off views.
+- `runs/`: the run table (`runs/runs.rst`), a record of each run that decided
+  something, the clone list (`runs/clones.csv`) and the drain stage slacks
+  (`runs/stage_slack.csv`).
+- `tools/README.rst`: which program runs each step, and their versions.
+
+## Building
+
+The project needs the installed synthesis, layout, simulation and equivalence
+programs named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3
+and the sign-off command `signoff`, with the ASAP7 platform under `$FLOW_HOME`.
+`build/` may be a link to a folder outside the checkout; every result is
+rebuilt from committed files.
+
+The test command is `make ci`.
+
+| Command | Result |
+|---|---|
+| `make ci` | model self-checks; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL |
+| `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/oatmeal_vqa.toml` and the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, both SDCs |
+| `sim/regress.sh` | every bench run in both simulators at 3, 8 and 10 columns |
