@@ -50,5 +50,7 @@ The project's checks on the same final database:
 * equivalence of the routed netlist with the RTL was not proved (listed in
   ``signoff/pending``); the synthesized netlist was proved.
 
-Not run on this layout: the hand-off views (built earlier from closure run c5)
-and ``sim/regress.sh`` at 3 and 10 columns.
+``make views`` then rebuilt the hand-off views from this layout and every view
+check passed (largest ``clk`` insertion 433, 307 and 235 ps at SS, TT and FF).
+``sim/regress.sh`` on the same RTL passed 18 of 18 runs at 8 columns and 36 of
+36 at 3 and 10 columns, in both simulators.

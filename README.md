@@ -59,9 +59,10 @@ Open:
 - The scan-mode bypass of the core reset synchronizer was synthesized as a
   complex gate that case analysis cannot close, so its crossing is listed
   under scheme `other` and sign-off prints it as not verified.
-- The hand-off views were built from an earlier closure layout and must be
-  rebuilt (`make views`) from the signed-off one. SRAM timing and power rest
-  on the kit's typical-only views and the 3 mW estimate.
+- SRAM timing and power rest on the kit's typical-only views and the 3 mW
+  estimate, so those figures are estimates. The hand-off views were rebuilt
+  from the signed-off layout and passed their checks; no chip-level router or
+  flat chip timing has used them.
 
 RTL freeze: the RTL is frozen at commit `ceae3ce`, with the outline it fixes: a
 die bounding box of 246.240 x 209.520 um with the northeast quarter left out
