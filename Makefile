@@ -178,6 +178,15 @@ equiv-broken: $(STAMPS)/synth.done
 scan-shift-routed: $(STAMPS)/route.done
 	sim/scan_shift.sh
 
+# unit proof of the register counters, and the same proof seen failing on a counter that drops bit 22
+.PHONY: formal-counter
+formal-counter:
+	formal/counter/run.sh $(BUILD)/formal/counter
+	@mkdir -p $(FAULT_BUILD)
+	sed 's/count <= count + 32.d1;/count <= (count + 32'"'"'d1) \& ~32'"'"'h0040_0000;/' rtl/oatmeal_counter.sv > $(FAULT_BUILD)/oatmeal_counter.sv
+	! cmp -s rtl/oatmeal_counter.sv $(FAULT_BUILD)/oatmeal_counter.sv
+	$(call expect_failure,formal/counter/run.sh $(BUILD)/formal/counter_fault $(FAULT_BUILD)/oatmeal_counter.sv,counter_proof,Assert.failed COUNTER.PROOF.FAIL)
+
 # the README's test command
 .PHONY: ci
 ci:
@@ -193,7 +202,7 @@ signoff: $(STAMPS)/final.done
 	$(MAKE) -k project-checks || status=1; exit $$status
 
 # each check runs even when another fails
-project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x equiv
+project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter equiv
 
 final-stage-slack: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl
