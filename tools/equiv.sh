@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# tools/equiv.sh [NETLIST...] | tools/equiv.sh --broken
+# tools/equiv.sh [NETLIST...] | tools/equiv.sh --broken | tools/equiv.sh --broken-clone
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -112,11 +112,26 @@ prove() {
     /^[ \t]*output[ \t]+\[15:0\][ \t]+scan_out;/ { sub(/output/, "wire"); declared++ }
     { print }
     END { if (removed != 1 || declared != 1) exit 1 }
-  ' "$netlist" > "$work/in/net.v" || fail "scan_out not taken off a copy of $netlist"
+  ' "$netlist" > "$work/in/layout.v" || fail "scan_out not taken off a copy of $netlist"
 
   # fill, decap and tap cells have neither pins nor a timing view
   local physical
   physical=$(grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)\s' "$netlist" | tr -d ' \t' | sort -u | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g' || true)
+
+  # register clones of the layout: the reference is proved against the netlist without them, and that
+  # netlist against the layout's after a reset, with the clone map as hints
+  local clones=0
+  rm -rf "$work/clones"
+  if grep -qE '_clone_[0-9]+ ' "$work/in/layout.v"; then
+    clones=1
+    mkdir -p "$work/clones/in/copies"
+    python3 tools/declone.py "$work/in/layout.v" "$work/clones/in/single.v" "$work/clones/in/copies/hints.lec" \
+      || fail "clones not taken out of $netlist"
+    cp "$work/clones/in/single.v" "$work/in/net.v"
+    mv "$work/in/layout.v" "$work/clones/in/net.v"
+  else
+    mv "$work/in/layout.v" "$work/in/net.v"
+  fi
 
   {
     echo "input_paths:"
@@ -141,13 +156,50 @@ prove() {
   } > "$work/job.yaml"
 
   echo "== $netlist"
+  run_job "$work" "$netlist"
+  [ "$clones" -eq 1 ] || return 0
+
+  # a clone may power up unlike its origin, so the claim starts after 16 rounds of both clocks in reset,
+  # within the interface's 100 ns minimum reset (20 cycles of pclk)
+  {
+    echo "input_paths:"
+    echo "  - ['in/single.v']"
+    echo "  - ['in/net.v']"
+    echo "verilog_design1_top: '$design'"
+    echo "verilog_design2_top: '$design'"
+    echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
+    echo "mode: reset"
+    echo "reset: {rst_n: 0, presetn: 0}"
+    echo "reset_cycles: 16"
+    echo "settle_on: each_clock"
+    echo "unset_registers: chosen_after_reset"
+    echo "clock: ['clk', 'pclk']"
+    echo "constants: {scan_en: 0, scan_mode: 0}"
+    echo "control_rule: off"
+    echo "hints: ['in/copies']"
+    if [ -n "$physical" ]; then
+      echo "ignored_cells: [$physical]"
+    fi
+    echo "budget_wall_s: $budget"
+    echo "threads: $threads"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+  } > "$work/clones/job.yaml"
+
+  echo "== $netlist with its clones, against the same netlist without them"
+  run_job "$work/clones" "$netlist (clones)"
+}
+
+run_job() {
+  local folder=$1
+  local label=$2
   local status=0
   local start=$SECONDS
-  (cd "$work" && timeout $((budget + 300)) eqcheck --config job.yaml > run.log 2>&1) || status=$?
-  tail -5 "$work/run.log"
+  (cd "$folder" && timeout $((budget + 300)) eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  tail -5 "$folder/run.log"
   echo "exit $status after $((SECONDS - start)) s"
-  [ "$status" -eq 0 ] || fail "$netlist not proved (exit $status), see $work"
-  grep -q 'Verdict: EQUIVALENT (exit 0)' "$work/run.log" || fail "$netlist: exit 0 without a verdict of equivalence"
+  [ "$status" -eq 0 ] || fail "$label not proved (exit $status), see $folder"
+  grep -q 'Verdict: EQUIVALENT (exit 0)' "$folder/run.log" || fail "$label: exit 0 without a verdict of equivalence"
 }
 
 # bad input: one AND gate of the APB bridge becomes an OR gate, which must not be proved
@@ -171,6 +223,26 @@ if [ "${1:-}" = "--broken" ]; then
       ;;
   esac
   fail "the broken netlist ended without a difference: $verdict"
+fi
+
+# bad input: one clone of the layout netlist loads another register's data, which must not be proved
+if [ "${1:-}" = "--broken-clone" ]; then
+  layout=$(layout_netlist) || fail "no netlist from the layout"
+  [ -n "$layout" ] || fail "no layout netlist to break"
+  broken=$base/${design}_broken_clone.v
+  mkdir -p "$base"
+  python3 tools/declone.py --break "$layout" "$broken" || fail "no clone broken in $layout"
+  if (prove "$broken"); then
+    fail "the netlist with a broken clone was proved"
+  fi
+  verdict=$(grep -h 'Verdict:' "$base/${design}_broken_clone/clones/run.log" 2>/dev/null | tail -1)
+  case "$verdict" in
+    *NOT-EQUIVALENT*)
+      echo "EQUIV BROKEN CLONE SEEN: $verdict"
+      exit 0
+      ;;
+  esac
+  fail "the netlist with a broken clone ended without a difference in the clone step: $verdict"
 fi
 
 netlists=("$@")
