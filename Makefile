@@ -173,8 +173,9 @@ reset-x: $(STAMPS)/synth.done
 	sim/reset_x.sh
 equiv: $(STAMPS)/route.done
 	tools/equiv.sh
-equiv-broken: $(STAMPS)/synth.done
+equiv-broken: $(STAMPS)/route.done
 	tools/equiv.sh --broken
+	tools/equiv.sh --broken-clone
 scan-shift-routed: $(STAMPS)/route.done
 	sim/scan_shift.sh
 
