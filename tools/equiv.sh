@@ -226,23 +226,35 @@ if [ "${1:-}" = "--broken" ]; then
 fi
 
 # bad input: one clone of the layout netlist loads another register's data, which must not be proved
+# a difference that shows only deep in a run is not searched out: the check then ends INCONCLUSIVE, and the
+# report of the clone job has to name the broken clone as false under the clone map
 if [ "${1:-}" = "--broken-clone" ]; then
   layout=$(layout_netlist) || fail "no netlist from the layout"
   [ -n "$layout" ] || fail "no layout netlist to break"
   broken=$base/${design}_broken_clone.v
   mkdir -p "$base"
-  python3 tools/declone.py --break "$layout" "$broken" || fail "no clone broken in $layout"
+  said=$(python3 tools/declone.py --break "$layout" "$broken") || fail "no clone broken in $layout"
+  echo "$said"
+  clone=$(echo "$said" | sed -n 's/^broken: \(.*\) loads the data of .*/\1/p')
+  [ -n "$clone" ] || fail "broken clone not named"
   if (prove "$broken"); then
     fail "the netlist with a broken clone was proved"
   fi
-  verdict=$(grep -h 'Verdict:' "$base/${design}_broken_clone/clones/run.log" 2>/dev/null | tail -1)
+  job=$base/${design}_broken_clone/clones
+  verdict=$(grep -h 'Verdict:' "$job/run.log" 2>/dev/null | tail -1)
   case "$verdict" in
     *NOT-EQUIVALENT*)
       echo "EQUIV BROKEN CLONE SEEN: $verdict"
       exit 0
       ;;
+    *INCONCLUSIVE*)
+      if python3 -c 'import json, sys; hints = json.load(open(sys.argv[1])).get("hints", ""); sys.exit(0 if "false under this relation: next B:" + sys.argv[2] + ";" in hints else 1)' "$job/report.json" "$clone"; then
+        echo "EQUIV BROKEN CLONE SEEN: not proved, and $clone is false under the clone map"
+        exit 0
+      fi
+      ;;
   esac
-  fail "the netlist with a broken clone ended without a difference in the clone step: $verdict"
+  fail "the netlist with a broken clone ended without naming $clone: $verdict"
 fi
 
 netlists=("$@")
