@@ -265,15 +265,15 @@ at-speed capture mode. Chain lengths, traced in the netlist of the views run:
      - Flip-flops per chain
    * - 0 to 14
      - ``clk``
-     - 1,148 to 1,154 (17,266 in all)
+     - 1,155 each (17,325 in all)
    * - 15
      - ``pclk``
      - 93
 
 The 59 cloned copies of the array's wave and drain-select registers are scan
-flip-flops that take the scan input of their original. They shift the same
-value as the original but lie on no chain, so a scan unload does not observe
-them directly. The hand-off holds no test patterns.
+flip-flops on the chains like any other. The clone step appends each to the
+shortest ``clk`` chain of the moment, which keeps the chains equal. The
+hand-off holds no test patterns.
 
 Hand-off views
 ==============
