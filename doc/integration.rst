@@ -8,11 +8,10 @@ one instance. These notes give what the chip needs to place, supply, connect
 and time the macro. Port behaviour is specified in *oatmeal-VQA interface*,
 and the units, clocks and modes in *oatmeal-VQA specification*.
 
-Figures come from two runs, named where they are used. The views run is
-``make views`` on a routed block of the closure runs (c5), from which the
-hand-off views were first built. The final sign-off run is the whole run of the
-sign-off command on the layout built from commit ``fd94ca0``, which gave
-SIGNOFF PASS. The views have not yet been rebuilt from that layout.
+Figures come from two runs on one layout, named where they are used. The final
+sign-off run is the whole run of the sign-off command on the layout built from
+a clean checkout of commit ``7559abb``, which gave SIGNOFF PASS. The views run
+is ``make views`` on that same layout.
 
 Outline
 =======
@@ -114,16 +113,16 @@ listed in the sign-off configuration.
      - Share of the 3%
      - Worst point
    * - ``VDD``
-     - 8.03 mV (1.15%)
+     - 7.97 mV (1.14%)
      - 38%
      - weight memory bank 2
    * - ``VSS``
-     - 7.87 mV (1.12%)
+     - 7.74 mV (1.11%)
      - 37%
      - the result ring macro
 
 These are results of the final sign-off run at the typical corner (0.70 V),
-with 69.8 mW of total power on the throughput workload, and they rest on the
+with 68.1 mW of total power on the throughput workload, and they rest on the
 SRAM estimate given under `Estimates and open items`_. A chip that feeds the straps
 more coarsely than assumed here must analyse the block's drop again with its
 own source points.
@@ -162,18 +161,18 @@ delays. At zero slew on the clock port they are, in the views run:
      - ``clk`` insertion (ps)
      - ``pclk`` insertion (ps)
    * - SS
-     - 305 to 435
-     - 175 to 189
+     - 294 to 432
+     - 193 to 206
    * - TT
-     - 217 to 309
-     - 124 to 134
+     - 216 to 310
+     - 137 to 147
    * - FF
-     - 167 to 236
-     - 95 to 103
+     - 169 to 240
+     - 105 to 113
 
-Rebuilt by ``make views`` from the layout of the final sign-off run, the views
-passed every check again, with the largest ``clk`` insertion at 433, 307 and
-235 ps at SS, TT and FF. The chip's clock tree must balance its own sinks
+These come from ``make views`` on the layout of the final sign-off run, whose
+views passed every check, with the largest ``clk`` insertion at 432, 310 and
+240 ps at SS, TT and FF. The chip's clock tree must balance its own sinks
 against these figures.
 
 Resets
@@ -255,7 +254,8 @@ Scan
 The block has full scan with 16 chains, shifted at 100 MHz with ``scan_mode``
 and ``scan_en`` at 1. Each clock shifts its own chains, and no chain mixes
 them. ``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. There is no
-at-speed capture mode. Chain lengths, traced in the netlist of the views run:
+at-speed capture mode. Chain lengths, as the design check counts them on the
+final database:
 
 .. list-table::
    :header-rows: 1

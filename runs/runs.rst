@@ -82,7 +82,7 @@ given.
      - 0
      - 86,208 cells, 13,436 um2 (sign-off)
    * - f1
-     - clean checkout of ``fd94ca0``, whole sign-off (``signoff_final.rst``)
+     - clean checkout of ``fd94ca0``, whole sign-off (``signoff_fd94ca0.rst``)
      - final
      - +12.2 (sign-off)
      - 0
@@ -90,3 +90,13 @@ given.
      - 0
      - 0
      - 86,578 cells, 13,372 um2
+   * - f2
+     - clean checkout of ``7559abb``: clones appended to the shortest scan
+       chain, whole sign-off and every project check (``signoff_final.rst``)
+     - final
+     - +10.1 (sign-off)
+     - 0
+     - +11.3 (sign-off, shift, FF)
+     - 0 (4 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 88,648 cells, 13,458 um2
