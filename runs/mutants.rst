@@ -22,10 +22,15 @@ gave no answer in 30 minutes for either.
    * - all 15
      - bit 2 of the patch index in queue slot 3 stuck at 1
      - The patch index is written into the result ring word and never read
-       back, so only the ring macro's write data changes. A monitor bound to
-       the macro caught it in all nine runs, but sign-off's design check
-       refuses a bench that reaches inside the design, so it was not kept.
-     - none that sign-off accepts
+       back, so only the ring macro's write data changes. Sign-off's design
+       check refuses a bench that reaches inside the design, so the check
+       below stays outside sign-off's bench, and sign-off still counts the
+       mutant as surviving.
+     - ``make ring-check``: the workload run with every ring write after the
+       core reset compared with the reference model's entries at the macro's
+       pins (12 entries). With this mutant applied by hand it fails at
+       entries 3 and 11 (index 3 written as 7); its planted fault, a queue
+       that flips bit 2 of every index, fails at every entry.
    * - all 18
      - bit 22 of the next PATCHES count stuck at 0
      - Visible only after 2^22 patches, about 2 x 10^10 cycles.

@@ -16,8 +16,9 @@ The layout built from a clean checkout of commit `7559abb` gave **SIGNOFF PASS**
 (28 checks passed, six had nothing to judge), and every one of the project's
 own checks passed on it, equivalence of the routed netlist with the RTL
 included; the record is `runs/signoff_final.rst` and its figures are in
-`runs/signoff.csv`. Later commits change only documents, CI and the
-equivalence step's planted fault, not the RTL, constraints or layout scripts.
+`runs/signoff.csv`. Later commits change only documents, CI, the equivalence
+step's planted fault and the project's checks outside sign-off (a result ring
+check), not the RTL, testbench, constraints or layout scripts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +47,8 @@ parasitics and 5% OCV, clocks, electrical rules, placement, routing, grid,
 power, IR drop, DRC and LVS; the project's drain stage balance, clone record,
 clock report, SLVT share, floorplan and scan design check, scan shift
 simulation, four-state reset simulation, counter proof and equivalence of the
-synthesized and routed netlists with the RTL. `signoff/pending` holds no row.
+synthesized and routed netlists with the RTL. The result ring check was added
+after that run and passed on its own (`make ring-check`). `signoff/pending` holds no row.
 
 Open:
 
@@ -57,8 +59,10 @@ Open:
   complex gate that case analysis cannot close, so its crossing is listed
   under scheme `other` and sign-off prints it as not verified.
 - Five mutants survive sign-off's mutant check, which still passes both bars.
-  None can be seen at a port by a bench that sign-off accepts; the PATCHES
-  counter's is now covered by the counter proof (`runs/mutants.rst`).
+  None can be seen at a port by a bench that sign-off accepts. Two are now
+  caught by the project's own checks outside sign-off (the ring check and the
+  counter proof); the other three change no port or macro pin in simulation
+  (`runs/mutants.rst`).
 - The equivalence of the routed netlist rests on a reset of 16 cycles of both
   clocks before the comparison starts, within the interface's 100 ns minimum,
   because a register clone may power up unlike its origin (`tools/README.rst`).
@@ -100,7 +104,7 @@ The test command is `make ci`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model self-checks; the counter proof; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL |
+| `make ci` | model self-checks; the counter proof; the result ring check; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL |
 | `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
 | `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/oatmeal_vqa.toml` and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, both SDCs |
