@@ -179,13 +179,14 @@ equiv-broken: $(STAMPS)/route.done
 scan-shift-routed: $(STAMPS)/route.done
 	sim/scan_shift.sh
 
-# every result ring write of the workload run against the reference model, and the same run seen failing on a
-# queue that keeps a wrong patch index
-.PHONY: ring-check
-ring-check:
-	sim/ring_check.sh
+# checks inside the design that no port shows, on the workload run: every result ring write against the
+# reference model, and the array enable against busy; each seen failing on its planted fault
+.PHONY: inside-check
+inside-check:
+	sim/inside_check.sh
 	@mkdir -p $(FAULT_BUILD)
-	$(call expect_failure,sim/ring_check.sh --broken,ring_check,RING.CHECK.FAIL.entry)
+	$(call expect_failure,sim/inside_check.sh --broken-index,inside_index,RING.CHECK.FAIL.entry)
+	$(call expect_failure,sim/inside_check.sh --broken-enable,inside_enable,ENABLE.CHECK.FAIL.busy.0)
 
 # unit proof of the register counters, and the same proof seen failing on a counter that drops bit 22
 .PHONY: formal-counter
@@ -211,7 +212,7 @@ signoff: $(STAMPS)/final.done
 	$(MAKE) -k project-checks || status=1; exit $$status
 
 # each check runs even when another fails
-project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter ring-check equiv
+project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv
 
 final-stage-slack: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl

@@ -26,7 +26,7 @@ gave no answer in 30 minutes for either.
        check refuses a bench that reaches inside the design, so the check
        below stays outside sign-off's bench, and sign-off still counts the
        mutant as surviving.
-     - ``make ring-check``: the workload run with every ring write after the
+     - ``make inside-check``: the workload run with every ring write after the
        core reset compared with the reference model's entries at the macro's
        pins (12 entries). With this mutant applied by hand it fails at
        entries 3 and 11 (index 3 written as 7); its planted fault, a queue
@@ -45,10 +45,12 @@ gave no answer in 30 minutes for either.
        period and every port and macro pin stay the same, because each patch
        starts with a flush and a preload wave that rewrite all array state;
        only power changes. Port and macro traces were identical in all nine
-       runs at 3, 8 and 10 columns. No proof was made, and no check looks at
-       the specification's rule that the enable falls 17 cycles after the
-       last wave.
-     - none
+       runs at 3, 8 and 10 columns.
+     - ``make inside-check``: the specification has busy and the array
+       enable rise in one cycle and fall 17 cycles after the last wave, so a
+       checker bound to the sequencer requires them equal in every cycle
+       after reset. Its planted fault is this mutant, written into a copy of
+       the sequencer, and the check fails at the end of the first patch.
    * - control 90
      - the layer fields of the walk loaded outside its load state
        (``layer_in_width`` only)

@@ -46,7 +46,7 @@ signoff_step() {
 
 step model make -f model/model.mk model-test
 step formal_counter make formal-counter
-step ring_check make ring-check
+step inside_check make inside-check
 step signoff_function signoff_step signoff_function --only lock,design,bench,mutants --out build/signoff_ci
 step flow make route THREADS="$threads"
 step signoff_early signoff_step signoff_early --early build/oatmeal_vqa/3_3_clone.def --out build/signoff_early

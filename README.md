@@ -17,8 +17,8 @@ The layout built from a clean checkout of commit `7559abb` gave **SIGNOFF PASS**
 own checks passed on it, equivalence of the routed netlist with the RTL
 included; the record is `runs/signoff_final.rst` and its figures are in
 `runs/signoff.csv`. Later commits change only documents, CI, the equivalence
-step's planted fault and the project's checks outside sign-off (a result ring
-check), not the RTL, testbench, constraints or layout scripts.
+step's planted fault and the project's checks outside sign-off (result ring
+and array enable checks), not the RTL, testbench, constraints or layout scripts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,8 +47,9 @@ parasitics and 5% OCV, clocks, electrical rules, placement, routing, grid,
 power, IR drop, DRC and LVS; the project's drain stage balance, clone record,
 clock report, SLVT share, floorplan and scan design check, scan shift
 simulation, four-state reset simulation, counter proof and equivalence of the
-synthesized and routed netlists with the RTL. The result ring check was added
-after that run and passed on its own (`make ring-check`). `signoff/pending` holds no row.
+synthesized and routed netlists with the RTL. The checks inside the
+design (result ring and array enable) were added after that run and passed on
+their own (`make inside-check`). `signoff/pending` holds no row.
 
 Open:
 
@@ -59,10 +60,10 @@ Open:
   complex gate that case analysis cannot close, so its crossing is listed
   under scheme `other` and sign-off prints it as not verified.
 - Five mutants survive sign-off's mutant check, which still passes both bars.
-  None can be seen at a port by a bench that sign-off accepts. Two are now
-  caught by the project's own checks outside sign-off (the ring check and the
-  counter proof); the other three change no port or macro pin in simulation
-  (`runs/mutants.rst`).
+  None can be seen at a port by a bench that sign-off accepts. Three are now
+  caught by the project's own checks outside sign-off (the result ring and
+  array enable checks, and the counter proof); the other two are shown to
+  change no output (`runs/mutants.rst`).
 - The equivalence of the routed netlist rests on a reset of 16 cycles of both
   clocks before the comparison starts, within the interface's 100 ns minimum,
   because a register clone may power up unlike its origin (`tools/README.rst`).
@@ -104,7 +105,7 @@ The test command is `make ci`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model self-checks; the counter proof; the result ring check; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL |
+| `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL |
 | `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
 | `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/oatmeal_vqa.toml` and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, both SDCs |
