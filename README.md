@@ -62,9 +62,10 @@ Open:
 - Five mutants survive sign-off's mutant check, which still passes both bars.
   None can be seen at a port by a bench that sign-off accepts. Three are now
   caught by the project's own checks outside sign-off (the result ring and
-  array enable checks, and the counter proof); the other two are shown to
-  change no output (`runs/mutants.rst`).
-- The equivalence of the routed netlist rests on a reset of 16 cycles of both
+  array enable checks, and the counter proof). Property checks run on a
+  scratch copy of the RTL, which are not part of the project, found that the
+  other two change no output (`runs/mutants.rst`).
+- The equivalence of the routed netlist rests on a reset of 16 rounds of both
   clocks before the comparison starts, within the interface's 100 ns minimum,
   because a register clone may power up unlike its origin (`tools/README.rst`).
 - SRAM timing and power rest on the kit's typical-only views and the 3 mW
