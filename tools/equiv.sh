@@ -83,6 +83,7 @@ prove() {
 
   # scan_out is tied low in the RTL and driven by the chains in the layout
   gatesyn ref --top $design --lib "$platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    --lib "$platform/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz" \
     $(printf -- '--lib %s ' "${libraries[@]: -3}") \
     --remove-port scan_out --ignore-assertions --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}" \
     > "$work/ref.log" 2>&1 || fail "reference not written, see $work/ref.log"

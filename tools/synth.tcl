@@ -59,6 +59,13 @@ if {[llength $gates] == 0} {
 }
 set_dont_touch $gates
 
+# the reset synchronizers' bypass cells stay as written, so that scan_mode at 0 cuts the port from the reset tree
+set bypasses [get_cells -hierarchical -filter "ref_name =~ AO22*"]
+if {[llength $bypasses] != 2} {
+  error "expected two reset bypass cells, found [llength $bypasses]"
+}
+set_dont_touch $bypasses
+
 # the inner stages guide the equivalence checker
 synthesize -effort medium -stages $out_dir/stages
 
