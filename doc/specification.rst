@@ -510,7 +510,9 @@ Clocks, resets and modes
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each enters
 through a two-stage reset synchronizer in its own domain, which ``scan_mode``
-bypasses. Registers have synchronous resets, distributed through a registered,
+bypasses. The bypass is an instantiated and-or cell (``AO22x1``) that synthesis
+keeps, so that with ``scan_mode`` at 0 timing case analysis cuts the reset port
+from the reset tree. Registers have synchronous resets, distributed through a registered,
 replicated reset tree. Datapath registers that are always written before use
 have no reset. Every hand-placed clock gate has its domain's reset ORed into
 its enable.

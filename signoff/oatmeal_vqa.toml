@@ -59,12 +59,6 @@ to = ["u_apb_reset_sync.first_stage"]
 reason = "APB reset port into its own two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["core_reset_root"]
-reason = "scan-mode bypass of the core reset synchronizer; synthesis built the bypass mux as OA222 (~scan_mode | rst_n) & (scan_mode | second_stage) & (rst_n | second_stage), whose last term is redundant, so scan_mode = 0 leaves the structure connected while the logic gives second_stage alone and rst_n cannot move core_reset_root"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.first_stage"]
