@@ -153,7 +153,7 @@ check-faults: $(STAMPS)/route.done
 	$(call fault_database,$(ROUTED),slvt_edits)
 	$(call fault_database,$(BUILD)/3_2_repair.odb,no_broadcast)
 	$(call fault_database,$(ROUTED),route_edits)
-	$(call expect_failure,DATABASE=$(FAULT_BUILD)/floorplan_edits.odb $(PNR) scripts/design_check.tcl,design_floorplan,^utilization.*FAIL)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/floorplan_edits.odb $(PNR) scripts/design_check.tcl,design_floorplan,^outline.*FAIL ^utilization.*FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/layout_edits.odb $(PNR) scripts/design_check.tcl,design_layout,^notch.*FAIL ^keep-outs.*FAIL ^orientation.*FAIL ^pins.*FAIL mixes.clocks ends.on unbalanced ^routing.*FAIL)
 	$(call expect_failure,SETTINGS=$(FAULTS)/settings.tcl DATABASE=$(ROUTED) $(PNR) scripts/design_check.tcl,design_settings,^settings.*FAIL ^layer-settings.*FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/slvt_edits.odb $(PNR) scripts/slvt_share.tcl,slvt_share,slvt.share:.FAIL)

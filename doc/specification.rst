@@ -541,10 +541,16 @@ Floorplan
 The die is an L: a rectangle of 246.240 x 209.520 um with its northeast
 quarter, from x = 125.280 um and y = 106.920 um, left out for the decoder's
 frame writer. The core is the same L 2.16 um inside the die, three quarters of
-120.960 x 102.600 um, or 37,231.5 um2. It was sized from the synthesized
-netlist after the scan swap: 11,855.4 um2 of cells and 11,597.0 um2 of macros
-over 63% give 37,228 um2, and the quarter's aspect ratio of 1.18 leaves room
-for the macro columns of the northwest leg. This outline is frozen.
+120.960 x 102.600 um, or 37,231.5 um2. The die's bounding box is 51,592.2 um2.
+
+The outline was sized at RTL freeze from the synthesized netlist after the scan
+swap: 11,855.4 um2 of cells and 11,597.0 um2 of macros over 63% gave 37,228
+um2, and a quarter's aspect ratio of 1.18 left room for the macro columns of
+the northwest leg. Since then the die, the notch corner and the core inset are
+fixed values in the floorplan settings, so a later netlist changes the
+starting utilization and never the outline. The floorplan reports the starting
+utilization over the L, which must stay within one point of 63%, and the
+layout's design check holds the database to the outline above.
 
 .. list-table::
    :header-rows: 1

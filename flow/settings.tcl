@@ -19,10 +19,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
-set utilization 0.63
-set quarter_aspect 1.18
-set min_feeder_strip 12.0
+# the outline frozen at rtl freeze: die box, inner corner of the notch and core inset
+set outline_die_width 246.240
+set outline_die_height 209.520
+set outline_notch_x 125.280
+set outline_notch_y 106.920
 set core_margin 2.16
+set min_feeder_strip 12.0
 set macro_halo 2.0
 set min_channel 5.0
 

@@ -6,6 +6,7 @@ read_db $::env(DATABASE)
 # the specification's floorplan and scan targets
 set utilization_target 0.63
 set utilization_tolerance 0.01
+set outline_target {die_width 246.240 die_height 209.520 notch_x 125.280 notch_y 106.920 core_inset 2.16}
 set macro_orientations {R0 MY}
 set top_signal_layer 7
 set scan_balance 0.02
@@ -58,8 +59,23 @@ lassign $notch notch_x notch_y die_x1 die_y1
 set core_notch_x [expr {$notch_x - ([$core xMin] - [$die xMin])}]
 set core_notch_y [expr {$notch_y - ([$core yMin] - [$die yMin])}]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - [microns [expr {[$core xMax] - $core_notch_x}]] * [microns [expr {[$core yMax] - $core_notch_y}]]}]
-result outline 1 [format "die %.3f x %.3f um, notch from x %.3f y %.3f, l-shaped core %.1f um2" \
-  [microns [$die dx]] [microns [$die dy]] [microns $notch_x] [microns $notch_y] $core_area]
+set measured [dict create die_width [microns [$die dx]] die_height [microns [$die dy]] \
+  notch_x [microns [expr {$notch_x - [$die xMin]}]] notch_y [microns [expr {$notch_y - [$die yMin]}]] \
+  core_inset [microns [expr {[$core xMin] - [$die xMin]}]]]
+set off {}
+foreach {name value} $outline_target {
+  if {abs([dict get $measured $name] - $value) > 0.5 / $dbu} {
+    lappend off [format "%s %.3f for %.3f" $name [dict get $measured $name] $value]
+  }
+}
+foreach edge [list [expr {$die_x1 - [$core xMax]}] [expr {$die_y1 - [$core yMax]}] [expr {[$core yMin] - [$die yMin]}]] {
+  if {abs([microns $edge] - [dict get $outline_target core_inset]) > 0.5 / $dbu} {
+    lappend off [format "core inset %.3f on one edge" [microns $edge]]
+  }
+}
+result outline [expr {![llength $off]}] [format "die %.3f x %.3f um, notch from x %.3f y %.3f, core %.3f um inside, l-shaped core %.1f um2%s" \
+  [dict get $measured die_width] [dict get $measured die_height] [dict get $measured notch_x] [dict get $measured notch_y] \
+  [dict get $measured core_inset] $core_area [expr {[llength $off] ? ", off the frozen outline: [join $off {, }]" : ""}]]
 
 # utilization: the starting figure on an unplaced netlist, the measured one after placement
 set cell_area 0.0
@@ -87,14 +103,22 @@ foreach inst [$block getInsts] {
 set is_placed [expr {$placed == $cells}]
 if {$is_placed} {
   set figure [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
-  result utilization 1 [format "placed %.1f%% (cells %.1f, taps %.1f, macros %.1f um2), started at a target of %.0f%%" \
-    [expr {100 * $figure}] $cell_area $tap_area $macro_area [expr {100 * $utilization}]]
+  result utilization 1 [format "placed %.1f%% (cells %.1f, taps %.1f, macros %.1f um2), the start is judged on the floorplan" \
+    [expr {100 * $figure}] $cell_area $tap_area $macro_area]
 } else {
   set figure [expr {($cell_area + $macro_area) / $core_area}]
   result utilization [expr {abs($figure - $utilization_target) <= $utilization_tolerance}] \
     [format "starting %.1f%% against the target of %.0f%%" [expr {100 * $figure}] [expr {100 * $utilization_target}]]
 }
-result settings [expr {$utilization == $utilization_target}] [format "utilization target %.2f" $utilization]
+set settings_outline [list die_width $outline_die_width die_height $outline_die_height notch_x $outline_notch_x \
+  notch_y $outline_notch_y core_inset $core_margin]
+set off {}
+foreach {name value} $outline_target {
+  if {abs([dict get $settings_outline $name] - $value) > 1e-6} {
+    lappend off "$name [dict get $settings_outline $name]"
+  }
+}
+result settings [expr {![llength $off]}] [expr {[llength $off] ? "outline settings off the frozen outline: [join $off {, }]" : "outline settings equal the frozen outline"}]
 
 # notch free of cells, pins and wires
 set inside {}

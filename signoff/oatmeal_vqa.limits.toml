@@ -70,3 +70,9 @@ max = 10
 figure = "patch_cycles_times_columns"
 value = "bench_patch_cycles * bench_columns"
 max = 65536
+
+# bounding box of the l-shaped die, 246.240 x 209.520 um, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+min = 51592.0
+max = 51592.4
