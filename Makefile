@@ -232,6 +232,11 @@ sram-power:
 final-scan-shift: $(STAMPS)/final.done
 	sim/scan_shift.sh $(BUILD)/6_final.v
 
+# the committed pictures in doc/, drawn from the final layout
+.PHONY: pictures
+pictures: $(STAMPS)/final.done
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/6_final.def doc/layout.png doc/layout_clock.png
+
 .PHONY: views
 views: $(STAMPS)/final.done
 	rm -rf $(BUILD)/views
