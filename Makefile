@@ -162,6 +162,10 @@ check-faults: $(STAMPS)/route.done
 	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb SDC=$(FAULTS)/stage_uncertainty.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_spread,^stage.spread stage.slack:.FAIL)
 	$(call expect_failure,DATABASE=$(BUILD)/4_1_cts.odb SDC=$(FAULTS)/clock_slew_limit.sdc CORNER=slow $(PNR) scripts/clock_report.tcl,clock_slew,limit.5.0.ps.FAIL)
 	$(call expect_failure,DATABASE=$(BUILD)/3_2_repair.odb CORNER=slow $(PNR) scripts/clock_report.tcl,clock_no_tree,has.no.clock.tree)
+	$(call expect_failure,RESULTS_DIR=$(FAULT_BUILD) OUTPUT=$(FAULT_BUILD)/cells.csv $(PNR) scripts/cell_origin.tcl,cell_origin_stages,no.*2_1_floorplan.odb cell.origin:.FAIL)
+	$(call expect_failure,RESULTS_DIR=$(FAULT_BUILD) NETLIST=rtl/oatmeal_counter.sv OUTPUT=$(FAULT_BUILD)/cells.csv $(PNR) scripts/cell_origin.tcl,cell_origin_netlist,not.understood)
+	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb CORNER=slow OUTPUT=$(FAULT_BUILD)/clock_tree.csv $(PNR) scripts/clock_tree.tcl,clock_tree_none,has.no.clock.tree)
+	$(call expect_failure,DATABASE=$(BUILD)/4_1_cts.odb SPEF_DIR=$(FAULT_BUILD) OUTPUT=$(FAULT_BUILD)/clock_tree.csv $(PNR) scripts/clock_tree.tcl,clock_tree_spef,no.parasitics)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/route_edits.odb DRC_REPORT=$(FAULTS)/route_drc.rpt SDC=$(FAULTS)/route_slack.sdc PENDING=/dev/null $(PNR) scripts/route_gate.tcl,route_gate,drc.*FAIL unrouted.*FAIL macros.*FAIL supply.*FAIL setup_.*FAIL hold_.*FAIL)
 
 # simulations and equivalence of the netlists
@@ -206,13 +210,13 @@ ci:
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 FINAL_DB = $(BUILD)/6_final.odb
 
-.PHONY: signoff project-checks final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift
+.PHONY: signoff project-checks cell-origin final-clock-tree final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift
 signoff: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k project-checks || status=1; exit $$status
 
 # each check runs even when another fails
-project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv
+project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv cell-origin final-clock-tree
 
 final-stage-slack: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl
@@ -225,6 +229,11 @@ final-clocks: $(STAMPS)/final.done
 final-design-check: $(STAMPS)/final.done
 	DATABASE=$(BUILD)/2_1_floorplan.odb $(PNR) scripts/design_check.tcl
 	DATABASE=$(FINAL_DB) $(PNR) scripts/design_check.tcl
+# records for integration: cells added after synthesis by stage and kind, and the clock tree with sign-off's parasitics
+cell-origin: $(STAMPS)/final.done
+	$(PNR) scripts/cell_origin.tcl
+final-clock-tree: $(STAMPS)/final.done
+	DATABASE=$(FINAL_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(PNR) scripts/clock_tree.tcl
 final-slvt: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) $(PNR) scripts/slvt_share.tcl
 sram-power:
