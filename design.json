@@ -67,7 +67,8 @@
       "+test=core_reset +seed=3",
       "+test=apb_reset +seed=4",
       "+test=both_reset +seed=5",
-      "+test=reset_sweep +seed=6"
+      "+test=reset_sweep +seed=6",
+      "+test=scan_reset +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -535,6 +535,14 @@ shifts its own chains: sixteen chains, none mixing ``clk`` and ``pclk``.
 ``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. Scan shift must be
 followed by a core reset.
 
+With ``scan_mode`` at 1 and ``scan_en`` at 0, as in a tester's capture cycle,
+every register takes its functional input and each reset port reaches its
+reset tree without the synchronizer. ``core_reset_root`` then takes the
+inverse of ``rst_n`` at each ``clk`` edge and ``apb_reset`` the inverse of
+``presetn`` at each ``pclk`` edge, so a unit sees its reset from the second
+edge after the port falls, and the port rules of ``func`` (for example
+``patch_tready`` at 0 while the core domain is in reset) hold from the third.
+
 Floorplan
 =========
 

@@ -124,6 +124,7 @@ module oatmeal_tb;
   // reset requests
   logic reset_core_value = 1'b0;
   logic reset_apb_value = 1'b0;
+  logic scan_mode_value = 1'b0;
   event reset_request_event;
   event reset_applied_event;
   realtime core_rise_time = 0;
@@ -224,6 +225,13 @@ module oatmeal_tb;
 
     static task automatic set_apb_reset(input logic value);
       reset_apb_value = value;
+      -> reset_request_event;
+      @(reset_applied_event);
+    endtask
+
+    static task automatic set_scan_core_reset(input logic scan, input logic value);
+      scan_mode_value = scan;
+      reset_core_value = value;
       -> reset_request_event;
       @(reset_applied_event);
     endtask
@@ -1766,6 +1774,95 @@ module oatmeal_tb;
       finish_scenario("reset_traffic after the sweep");
     endtask
 
+    // a header with LAST_IN_FRAME clear, then random pixels, patch_tlast on the last beat
+    static task automatic queue_packet(input logic [31:0] frame, input logic [7:0] index, input int beats);
+      logic [127:0] data;
+      for (int i = 0; i < beats; i++) begin
+        if (i == 0) begin
+          data = '0;
+          data[31:0] = frame;
+          data[39:32] = index;
+        end else begin
+          data = {random_word(), random_word(), random_word(), random_word()};
+        end
+        beat_queue.push_back({1'(i == beats - 1), data});
+      end
+    endtask
+
+    // one whole packet queued with RUN clear and one short packet dropped
+    static task automatic queue_and_drop(input string what);
+      logic [31:0] frame;
+      frame = random_word();
+      queue_packet(frame, 8'(random_range(0, 255)), 65);
+      queue_packet(frame + 32'd1, 8'(random_range(0, 255)), random_range(2, 40));
+      wait_source_idle(1000, what);
+      clk_cycles(20);
+      apb_expect(ADDRESS_DROPS, 32'h1, {what, " DROPS"});
+      apb_expect(ADDRESS_STATUS, 32'h0000_0102, {what, " STATUS with one patch queued"});
+      if (patch_tready !== 1'b1)
+        fail($sformatf("%s: patch_tready %b with one patch queued", what, patch_tready));
+    endtask
+
+    // With scan_mode at 1 and scan_en at 0, rst_n reaches the reset tree past the
+    // synchronizer, so the port rules hold from the third clk edge of a pulse far
+    // shorter than the functional minimum. scan_mode changes only at the pulse's
+    // edges: with rst_n high it would let the chain tails onto scan_out.
+    static task automatic run_scan_reset();
+      logic [31:0] window;
+      int low_edges;
+      int rise_edges;
+      power_up(1'b0);
+      read_columns();
+
+      // state that a core reset clears
+      window = 32'(random_range(2, 254));
+      apb_write(ADDRESS_WINDOW, window);
+      apb_expect(ADDRESS_WINDOW, window, "scan reset WINDOW before");
+      queue_and_drop("scan reset before");
+
+      // short rst_n pulse in scan mode
+      low_edges = random_range(4, 8);
+      @(negedge clk);
+      set_scan_core_reset(1'b1, 1'b0);
+      for (int count = 1; count <= low_edges; count++) begin
+        @(posedge clk);
+        @(negedge clk);
+        if (count >= 3 && patch_tready !== 1'b0)
+          fail($sformatf("patch_tready is %b at clk edge %0d after rst_n fell with scan_mode at 1", patch_tready, count));
+        if (count >= 3 && score_tvalid !== 1'b0)
+          fail($sformatf("score_tvalid is %b at clk edge %0d after rst_n fell with scan_mode at 1", score_tvalid, count));
+      end
+      set_scan_core_reset(1'b0, 1'b1);
+      core_released();
+
+      // A beat is taken at the edge after patch_tready is seen high.
+      rise_edges = 0;
+      while (patch_tready !== 1'b1) begin
+        if (rise_edges >= 7)
+          fail($sformatf("patch_tready still %b %0d clk edges after a %0d-edge rst_n pulse in scan mode", patch_tready,
+                         rise_edges, low_edges));
+        @(posedge clk);
+        @(negedge clk);
+        rise_edges++;
+      end
+      $display("oatmeal_tb: scan reset: rst_n low for %0d clk edges, patch_tready back after %0d", low_edges, rise_edges);
+
+      // the pulse reached every register
+      pclk_cycles(10);
+      apb_expect(ADDRESS_STATUS, 32'h6, "scan reset STATUS after the pulse");
+      apb_expect(ADDRESS_DROPS, 32'h0, "scan reset DROPS after the pulse");
+      apb_expect(ADDRESS_PATCHES, 32'h0, "scan reset PATCHES after the pulse");
+      apb_expect(ADDRESS_WINDOW, 32'h1, "scan reset WINDOW after the pulse");
+      apb_expect(ADDRESS_CONTROL, 32'h0, "scan reset CONTROL after the pulse");
+
+      // functional reset of both domains, then the block works again
+      reset_between_scenarios();
+      check_reset_values("after scan mode", 1'b1);
+      apb_write(ADDRESS_WINDOW, window);
+      apb_expect(ADDRESS_WINDOW, window, "scan reset WINDOW after");
+      queue_and_drop("after scan mode");
+    endtask
+
   endclass
 
   initial begin : patch_source
@@ -1897,6 +1994,7 @@ module oatmeal_tb;
   initial begin : reset_driver
     forever begin
       @(reset_request_event);
+      scan_mode = scan_mode_value;
       rst_n = reset_core_value;
       presetn = reset_apb_value;
       -> reset_applied_event;
@@ -1979,6 +2077,7 @@ module oatmeal_tb;
       "apb_reset": bench::run_apb_reset();
       "both_reset": bench::run_both_reset();
       "reset_sweep": bench::run_reset_sweep();
+      "scan_reset": bench::run_scan_reset();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::clk_cycles(20);
