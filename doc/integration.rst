@@ -8,10 +8,13 @@ one instance. These notes give what the chip needs to place, supply, connect
 and time the macro. Port behaviour is specified in *oatmeal-VQA interface*,
 and the units, clocks and modes in *oatmeal-VQA specification*.
 
-Figures come from two runs on one layout, named where they are used. The final
-sign-off run is the whole run of the sign-off command on the layout built from
-a clean checkout of commit ``7559abb``, which gave SIGNOFF PASS. The views run
-is ``make views`` on that same layout.
+Figures come from the whole sign-off run on a clean checkout of commit
+``d12e2f8`` (``make final``, then ``make signoff`` with the sign-off command
+and the project's own checks), whose layout files are those of the release
+commit. The final sign-off run below is that sign-off. The views run is
+``make views`` on the layout of ``7559abb``, which the clock tree figures
+below supersede. To rebuild the views, run ``make final`` and then
+``make views``.
 
 Outline
 =======
@@ -113,19 +116,44 @@ listed in the sign-off configuration.
      - Share of the 3%
      - Worst point
    * - ``VDD``
-     - 7.97 mV (1.14%)
-     - 38%
+     - 8.38 mV (1.20%)
+     - 40%
      - weight memory bank 2
    * - ``VSS``
-     - 7.74 mV (1.11%)
-     - 37%
+     - 7.59 mV (1.08%)
+     - 36%
      - the result ring macro
 
 These are results of the final sign-off run at the typical corner (0.70 V),
-with 68.1 mW of total power on the throughput workload, and they rest on the
-SRAM estimate given under `Estimates and open items`_. A chip that feeds the straps
-more coarsely than assumed here must analyse the block's drop again with its
-own source points.
+and they rest on the SRAM estimate given under `Known limitations`_. A chip
+that feeds the straps more coarsely than assumed here must analyse the block's
+drop again with its own source points.
+
+Power
+-----
+
+Power is that of the final netlist with its extracted parasitics on the
+testbench's throughput workload (the ``workload`` run, 94.9 us), at the
+typical corner and the signed-off period, from the final sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - 15 SRAM macros, 3 mW each added to their Liberty power
+     - 50.1
+   * - clock tree and clock gates
+     - 6.6
+   * - registers
+     - 8.1
+   * - combinational logic
+     - 4.4
+   * - total
+     - 69.2
+
+The standard cells alone draw 19.1 mW, about 1.43 W per mm2
+of their own area.
 
 Clocks
 ======
@@ -175,6 +203,60 @@ views passed every check, with the largest ``clk`` insertion at 432, 310 and
 240 ps at SS, TT and FF. The chip's clock tree must balance its own sinks
 against these figures.
 
+Clock tree
+----------
+
+The ``clk`` tree is built of 1,912 buffers (954 ``BUFx12f``, 692 ``BUFx8`` and
+266 ``BUFx4``, all RVT, no inverters) on M4 to M7, with M5 preferred. It drives
+292 clock gates and 854 ungated registers, and the gates drive the other
+16,480 registers and, one gate each, the 15 SRAM clock pins. Every register
+sits 7 to 9 buffers below the port. The SRAM clock pins are held off the tree
+while it is built and are then joined to their gates, so the tree balances
+each SRAM's clock gate with the registers and the gate's own delay falls on
+the SRAM. The ``pclk`` tree has 13 buffers and 4 levels to its 93 registers.
+
+Insertion from the clock port at each kind of sink, from
+``runs/clock_tree.csv`` (written by ``scripts/clock_tree.tcl`` on the final
+database with the final sign-off run's parasitics, late arrivals with the 5%
+derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Pins
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``clk``, ungated registers
+     - 854
+     - 381.9 / 389.3 / 397.7
+     - 207.9 / 212.4 / 219.8
+   * - ``clk``, clock-gate clock pins
+     - 292
+     - 192.7 / 286.7 / 333.4
+     - 106.8 / 158.7 / 185.0
+   * - ``clk``, registers behind clock gates
+     - 16,480
+     - 378.6 / 391.0 / 404.5
+     - 203.3 / 212.8 / 221.2
+   * - ``clk``, SRAM clock gates
+     - 15
+     - 385.5 / 400.1 / 412.9
+     - 210.4 / 218.0 / 225.4
+   * - ``clk``, SRAM clock pins
+     - 15
+     - 458.6 / 472.5 / 484.2
+     - 244.3 / 252.6 / 259.9
+   * - ``pclk``, all registers
+     - 93
+     - 180.1 / 181.2 / 182.4
+     - 94.7 / 96.7 / 98.7
+
+The registers of ``clk`` lie within 26 ps of each other at SS. The SRAM clock
+pins arrive about 80 ps after the registers. That gives the paths into the
+SRAMs as much more setup time and takes it from the read data, and the hold
+repair at the SRAM inputs adds delay to make up for it.
+
 Resets
 ======
 
@@ -186,8 +268,28 @@ both clocks running, and after ``rst_n`` rises the patch stream accepts beats
 within 8 ``clk`` cycles and APB transfers reach the registers within 8 ``pclk``
 cycles. A scan shift must be followed by a core reset before functional use.
 
+Either reset may be used alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The core domain returns to its reset state (registers, queue, ring,
+       score FIFO, any patch in progress), and the weight memory keeps its
+       contents, so the host must program the network registers again. APB
+       transfers during the reset end with ``apb_pslverr`` and no effect.
+   * - ``presetn`` alone
+     - Only the APB half of the bridge returns to idle. Core registers and
+       both streams carry on, and a write in progress is performed once or
+       not at all.
+
 In ``func`` each reset port is timed only to its synchronizer, within one
-period of its own clock, and has no hold requirement.
+period of its own clock, and has no hold requirement. Each synchronizer's
+``scan_mode`` bypass is a kept and-or cell, so that with ``scan_mode`` at 0
+the port reaches only the synchronizer's first stage, which the sign-off
+crossing check verifies as a reset crossing.
 
 Port timing
 ===========
@@ -252,7 +354,29 @@ Scan
 ====
 
 The block has full scan with 16 chains, shifted at 100 MHz with ``scan_mode``
-and ``scan_en`` at 1. Each clock shifts its own chains, and no chain mixes
+and ``scan_en`` at 1. The test pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``scan_mode``
+     - tied to 0
+     - 1: bypasses both reset synchronizers and enables ``scan_out``
+   * - ``scan_en``
+     - tied to 0
+     - 1: selects the scan input of every flip-flop and opens every clock
+       gate through its test enable
+   * - ``scan_in[15:0]``
+     - not used; tie to 0 or drive from the test controller
+     - chain inputs, chain 15 on ``pclk``
+   * - ``scan_out[15:0]``
+     - 0
+     - chain outputs
+
+Each clock shifts its own chains, and no chain mixes
 them. ``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. There is no
 at-speed capture mode. Chain lengths, as the design check counts them on the
 final database:
@@ -263,17 +387,95 @@ final database:
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0 to 14
+   * - 0 to 8
      - ``clk``
-     - 1,155 each (17,325 in all)
+     - 1,156 each
+   * - 9 to 14
+     - ``clk``
+     - 1,155 each (17,334 in all on ``clk``)
    * - 15
      - ``pclk``
      - 93
 
-The 59 cloned copies of the array's wave and drain-select registers are scan
+The 68 cloned copies of the array's wave and drain-select registers are scan
 flip-flops on the chains like any other. The clone step appends each to the
-shortest ``clk`` chain of the moment, which keeps the chains equal. The
-hand-off holds no test patterns.
+shortest ``clk`` chain of the moment, which keeps the chains within one
+flip-flop of each other. The hand-off holds no test patterns.
+
+Cells
+=====
+
+Synthesis gives 67,559 cells, the 15 SRAMs included, and the final database
+holds 85,588 without filler, decap and tap cells. ``scripts/cell_origin.tcl``
+compares the netlist with the database of each flow stage and writes
+``runs/cells_added.csv``, from which the table is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Added
+     - Removed
+     - Stages
+   * - scan flip-flop swap (17,359 flip-flops, none added)
+     - 0
+     - 0
+     - floorplan
+   * - register clones (68 flip-flops, 42 inverters)
+     - 110
+     - 0
+     - clone step
+   * - clock tree
+     - 1,925
+     - 0
+     - clock tree
+   * - hold repair in ``func``
+     - 10,594
+     - 0
+     - clock tree (3,787), global route (6,773), others (34)
+   * - hold repair in ``shift``
+     - 1,161
+     - 0
+     - shift hold (310), shift ECO (851)
+   * - slew and load repair
+     - 4,257
+     - 1,169
+     - global placement (4,006), repair, clone step
+   * - port buffers
+     - 241
+     - 9
+     - global placement
+   * - setup repair
+     - 1,487
+     - 240
+     - repair, clone step, clock tree
+   * - tie cells
+     - 503
+     - 0
+     - repair
+   * - scan output gates
+     - 16
+     - 0
+     - scan stitching
+   * - synthesized cells removed by repair
+     - 0
+     - 847
+     -
+
+Three findings bear on later power and area work, and none breaks a target:
+
+* 8,531 of the 11,755 hold buffers drive only scan inputs. The scan
+  flip-flop's hold check on its scan input holds in both modes, so the
+  functional repair also pads the short hops between neighbours on a chain.
+  Chains ordered along the clock tree's branches would likely need fewer of
+  them. That has not been tried.
+* 216 of the 232 port buffers that remain are ``HB1xp67`` delay cells, because
+  the port buffering chooses among all cells that the flow allows, and the
+  delay cells are allowed for hold repair.
+* The 503 tie cells hold constant 0 at the data inputs of 504 flip-flops, 496
+  of them reserved bits of the layer descriptor words. Synthesis keeps every
+  register of the RTL so that the netlist can be compared register by
+  register, and these bits are always written with 0.
 
 Hand-off views
 ==============
@@ -289,6 +491,7 @@ new views. Logs are in ``build/oatmeal_vqa/logs/views*.log``.
    * - File
      - Contents
      - Check in ``make views``
+     - Not checked
    * - ``oatmeal_vqa.lef``
      - abstract: pins on their layers, ``VDD`` and ``VSS`` on M9,
        obstructions on M1 to M9 and the base layers over the L-shaped outline,
@@ -297,29 +500,40 @@ new views. Logs are in ``build/oatmeal_vqa/logs/views*.log``.
        the database's direction, use and layers, and there is no other pin.
        No obstruction lies outside the outline, and on each of M1 to M9
        obstructions and pins cover at least 95% of it.
+     - Access to each pin by a chip-level router, and the cuts' spacing
+       against a chip router's rules.
    * - ``oatmeal_vqa_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models of the ``func`` mode, one cell ``oatmeal_vqa`` in
        libraries ``oatmeal_vqa_SS``, ``_TT`` and ``_FF``
      - Each loads in OpenSTA. Every signal port is a pin with the database's
        direction, there is no other pin, and ``VDD`` and ``VSS`` are supply
        pins. The clock insertion falls from SS to TT to FF.
+     - Arc values against flat timing of a chip with the netlist and SPEF;
+       the ``shift`` mode, which has no model.
    * - ``oatmeal_vqa.v``
      - final netlist, without supply connections, with filler, decap and tap
        cells
      - It links in OpenSTA on the typical cells, with only physical cells
        left without a timing view, and has every signal port with its
-       direction.
+       direction. The project's equivalence step proves the same netlist
+       equal to the RTL.
+     - Simulation at the chip.
    * - ``oatmeal_vqa_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the routed block, extracted with the platform's rules
      - Each reads on the netlist without a warning, and every driver with a
        load is annotated.
+     - Agreement with sign-off's own extraction, which uses its own via
+       resistances.
    * - ``oatmeal_vqa.func.sdc``, ``oatmeal_vqa.shift.sdc``
      - the block's constraints of both modes, as signed off
      - Each reads on the netlist without a warning or an error.
+     - Use by a tool without the sign-off command's helper (see below).
    * - ``oatmeal_vqa.gds``
      - merged layout
      - The only top cell is ``oatmeal_vqa``, the layout lies within the
-       outline's bounding box, and no shape lies in the notch.
+       outline's bounding box, and no shape lies in the notch. Sign-off's
+       DRC and LVS ran on the same GDS.
+     - A merge with real SRAM layouts, which the kit does not have.
 
 Each check was seen to fail on a damaged copy of its view, and in the views
 run every check passed.
@@ -347,17 +561,28 @@ The kit has one set of extraction rules, so the three SPEF files hold the same
 parasitics. Sign-off extracts the layout afresh with its own via resistances,
 so its parasitics can differ slightly from these.
 
-Estimates and open items
-========================
+Known limitations
+=================
 
 * The SRAM macros have a typical-only timing view. Every model uses it at
   every corner, with the 10% derate that the constraints give the macros, so
-  paths through the SRAMs are estimates in all three models.
+  paths through the SRAMs are estimates in all three models and in sign-off.
 * SRAM power is counted as 3 mW for each of the 15 macros on top of its
   Liberty power. The power and IR drop figures above are estimates for that
   reason, and activity comes from a simulation without cell delays, so glitch
   power is left out.
+* The LEF abstract gives the bounding rectangle as ``SIZE``, so a placer that
+  tests overlap by bounding box sees the frame writer in the notch as an
+  overlap.
 * The abstract has not been used by a chip-level router, so access to the
   notch pins through their obstruction cuts is untried.
 * No chip-level timing with these models, or flat with the netlist and SPEF,
-  has been run.
+  has been run. The timing models cover ``func`` only.
+* The array has 8 columns. The synthesized size (67,544 cells) is below
+  the specification's estimate of about 80,000, because 9 or 10 columns would
+  never hold a pixel under tiles that never cross a row.
+* The equivalence of the routed netlist with the RTL assumes a reset of at
+  least 16 cycles of both clocks, within the interface's 100 ns, because a
+  register clone may power up unlike its origin.
+* The hand-off holds no test patterns, and the scan chains have been shifted
+  in simulation only.

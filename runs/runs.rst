@@ -100,3 +100,14 @@ given.
      - 0 (4 gcell edges over the adjusted capacity, with free tracks)
      - 0
      - 88,648 cells, 13,458 um2
+   * - f3
+     - clean checkout of ``d12e2f8``: outline fixed in the floorplan
+       settings, reset bypass from a kept AO22 cell; whole sign-off and every
+       project check (``release_1_0.rst``, before and after)
+     - final
+     - +14.3 (sign-off)
+     - 0
+     - +11.7 (sign-off, FF, both modes)
+     - 0 (3 gcell edges one track over the adjusted capacity)
+     - 0
+     - 85,573 cells, 13,379 um2
