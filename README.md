@@ -117,7 +117,7 @@ The test command is `make ci`.
 |---|---|
 | `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL |
 | `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/oatmeal_vqa.toml` and the project's own checks; `SIGNOFF_FLAGS="--release --record"` applies the release bars and records the figures |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/oatmeal_vqa.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, both SDCs, each checked |
 | `make pictures` | `doc/layout.png` and `doc/layout_clock.png` from the final layout |
 | `sim/regress.sh` | every bench run in both simulators at 3, 8 and 10 columns |
