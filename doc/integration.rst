@@ -8,13 +8,13 @@ one instance. These notes give what the chip needs to place, supply, connect
 and time the macro. Port behaviour is specified in *oatmeal-VQA interface*,
 and the units, clocks and modes in *oatmeal-VQA specification*.
 
-Figures come from the whole sign-off run on a clean checkout of commit
-``d12e2f8`` (``make final``, then ``make signoff`` with the sign-off command
-and the project's own checks), whose layout files are those of the release
-commit. The final sign-off run below is that sign-off. The views run is
-``make views`` on the layout of ``7559abb``, which the clock tree figures
-below supersede. To rebuild the views, run ``make final`` and then
-``make views``.
+Figures come from the release run on a clean checkout of commit
+``2109acf``: ``make final``, then the whole sign-off command with the release
+bars and the project's own checks (``make signoff SIGNOFF_FLAGS=--release``),
+then ``make views``. The
+final sign-off run below is that sign-off, and the views run is that
+``make views``. To rebuild the views, run ``make final`` and then
+``make views`` in a checkout of the same commit.
 
 Outline
 =======
@@ -189,18 +189,17 @@ delays. At zero slew on the clock port they are, in the views run:
      - ``clk`` insertion (ps)
      - ``pclk`` insertion (ps)
    * - SS
-     - 294 to 432
-     - 193 to 206
+     - 321 to 441
+     - 145 to 156
    * - TT
-     - 216 to 310
-     - 137 to 147
+     - 227 to 311
+     - 103 to 111
    * - FF
-     - 169 to 240
-     - 105 to 113
+     - 175 to 237
+     - 79 to 85
 
-These come from ``make views`` on the layout of the final sign-off run, whose
-views passed every check, with the largest ``clk`` insertion at 432, 310 and
-240 ps at SS, TT and FF. The chip's clock tree must balance its own sinks
+These come from the views run, whose views passed every check, with the
+largest ``clk`` insertion at 441, 311 and 237 ps at SS, TT and FF. The chip's clock tree must balance its own sinks
 against these figures.
 
 Clock tree

@@ -2,20 +2,21 @@ Surviving mutants
 =================
 
 The sign-off mutant check runs the bench against 30 mutants of the whole RTL
-and 20 of its control logic. In the whole sign-off of ``d12e2f8`` (run f3),
-27 of 30 and 18 of 20 were caught or proved equivalent, against bars of 26 and
-14, and five mutants survived. Four had survived the earlier runs on the same
-modules and are answered below as before; each was rebuilt by hand in a copy
-of the RTL and simulated at 3, 8 and 10 columns, and the reason no bench run
-sees it was looked for. The property check named for mutant 90 was run in a
-scratch copy of the RTL during that search and is not part of the project's
-checks; a direct comparison of the mutated and the original unit gave no
-answer in 30 minutes.
+and 20 of its control logic. In the release run (``release_1_0.rst``) 27 of 30
+and 19 of 20 were caught or proved equivalent, against bars of 26 and 14, and
+four mutants survived: all 15, 18 and 24 and control 90. Each of them had
+survived the earlier runs too. Each was rebuilt by hand in a copy of the RTL
+and simulated at 3, 8 and 10 columns, and the reason no bench run sees it was
+looked for. The property check named for mutant 90 was run in a scratch copy
+of the RTL during that search and is not part of the project's checks; a
+direct comparison of the mutated and the original unit gave no answer in 30
+minutes.
 
-The fifth, control 110, is new, because the reset synchronizer changed. It
-replaces the earlier control 110 (the score divider's magnitude step never
-taken), which is no longer drawn and which a property check had shown to
-change no output.
+Control 110 survived run f3 of ``d12e2f8``, the first run after the reset
+synchronizer changed, and is caught in the release run by the bench run added
+for it. It replaced the earlier control 110 (the score divider's magnitude
+step never taken), which is no longer drawn and which a property check had
+shown to change no output.
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +69,9 @@ change no output.
    * - control 110
      - the reset port's path through the scan-mode bypass cut
        (``reset_request`` stuck at 0 in the core reset synchronizer)
-     - Every bench run held ``scan_mode`` at 0, and the bypass acts only with
+     - In run f3 every bench run held ``scan_mode`` at 0, and the bypass acts only with
        ``scan_mode`` at 1.
-     - The bench's run ``+test=scan_reset``, added after run f3: with
+     - Caught in the release run by the bench's run ``+test=scan_reset``: with
        ``scan_mode`` at 1 and ``scan_en`` at 0 it pulls ``rst_n`` low for 4 to
        8 ``clk`` edges and requires ``patch_tready`` at 0 from the third. On
        the mutant, rebuilt by hand, it fails at the third edge, and the nine

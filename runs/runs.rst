@@ -103,7 +103,18 @@ given.
    * - f3
      - clean checkout of ``d12e2f8``: outline fixed in the floorplan
        settings, reset bypass from a kept AO22 cell; whole sign-off and every
-       project check (``release_1_0.rst``, before and after)
+       project check, with ``--record`` (``release_1_0.rst``, before and after)
+     - final
+     - +14.3 (sign-off)
+     - 0
+     - +11.7 (sign-off, FF, both modes)
+     - 0 (3 gcell edges one track over the adjusted capacity)
+     - 0
+     - 85,573 cells, 13,379 um2
+   * - r1
+     - release 1.0, clean checkout of ``2109acf`` (same layout files as
+       f3): whole sign-off under the release bars, every project check and
+       the views (``release_1_0.rst``)
      - final
      - +14.3 (sign-off)
      - 0

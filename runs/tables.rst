@@ -3,9 +3,9 @@ Recorded tables
 
 The tables in this folder are written by the project's scripts from the final
 layout, in ``make signoff`` after the sign-off command, and each names its
-generator in its first line. Those committed now come from the whole sign-off run
-of ``d12e2f8`` (run f3 in ``runs.rst``), and ``signoff.csv`` is written by the
-sign-off command itself with ``--record``.
+generator in its first line. Those committed now come from the release run
+(``release_1_0.rst``), apart from ``signoff.csv``, which the sign-off command
+writes itself with ``--record``.
 
 Clone list
 ----------
@@ -18,7 +18,7 @@ enable) and then each clone with its origin, master, position, the number of
 loads it drives and its worst setup slack. The clone step of the flow
 (``flow/clone.tcl``) splits the loads of a register whose loads spread wider
 than 60 um, or 30 um where its paths are short of 50 ps, and gives each group a
-copy placed at the group's centre. In that layout 68 clones serve
+copy placed at the group's centre. In the release layout 68 clones serve
 all 16 wave and drain-select registers, from 3 to 7 copies each, and none of
 the bias registers or the enable. The clones drive 17 to 149 loads. The worst
 slack of any listed register is 36.8 ps, so the broadcast from the
@@ -32,7 +32,7 @@ database in ``func`` at the slow corner, with the final sign-off run's SS
 parasitics. It takes the worst setup path that ends in each of the six
 pipeline stages between a column's drain and the activation macros, as the
 specification's drain latency table lists them, and checks that the six worst
-slacks lie within 70 ps of each other. That layout gives 47.5, 53.2, 58.3, 40.3, 29.3 and 14.3 ps, a
+slacks lie within 70 ps of each other. The release layout gives 47.5, 53.2, 58.3, 40.3, 29.3 and 14.3 ps, a
 spread of 44.0 ps. The last stage, from the requantizer's saturation
 registers to the activation macros' write pins, holds the block's worst setup
 path. The stages inside the requantizer (2 to 5) lie between 29.3 and 58.3 ps.

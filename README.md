@@ -12,42 +12,42 @@ macros, a core clock of 1.485 GHz and an APB clock of 200 MHz.
 
 ## Status
 
-The layout built from a clean checkout of commit `d12e2f8` gave **SIGNOFF
-PASS** (28 checks passed, six had nothing to judge), and every one of the
-project's own checks passed on it (run f3 in `runs/runs.rst`, 54 minutes). Its
-figures are in `runs/signoff.csv` and the other tables in `runs/`. Later
-commits add a bench run for the reset bypass in scan mode, the records of
-where the cells and the clock go, pictures and documents; they change no
-layout file. Release 1.0 is to be the whole sign-off of a clean checkout under
-the release bars, and is not yet recorded.
+Release 1.0 is commit `2109acf`. On a clean checkout of it, `make final`
+and then `make signoff SIGNOFF_FLAGS=--release` gave
+**SIGNOFF PASS** under the release bars (29 checks passed, five had nothing to
+judge), every one of the project's own checks passed, and `make views` built
+and checked every hand-off view (58 minutes with eight threads). The record is
+`runs/release_1_0.rst`, and its figures are in `runs/signoff.csv` and the other
+tables in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +14.3 ps, hold +11.7 ps, both modes, SS/TT/FF | f3, `d12e2f8` |
-| APB clock | 200 MHz, asynchronous | met; every crossing verified under its scheme, none under `other` | f3, `d12e2f8` |
-| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | f3 (sdc) |
-| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port skew 11.7 ps | f3, `d12e2f8` |
-| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns (41,416 x columns) | bench `+test=workload`, f3 |
-| Cells | about 80,000 | 67,544 synthesized, 85,573 placed | f3, `d12e2f8` |
-| SLVT share | at most 28% | 11.1% of placed cells | project checks, f3 |
-| Static IR drop | 3% per rail | VDD 1.20%, VSS 1.08% (SRAMs at 3 mW each, estimate) | f3, `d12e2f8` |
-| Outline | L-shaped, fixed at RTL freeze | die 246.240 x 209.520 um, notch from (125.280, 106.920), fixed in the floorplan settings and held by the design check and the limits | f3, `d12e2f8` |
-| Starting utilization | 63% over the L | 63.0% | design check, f3 |
+| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +14.3 ps, hold +11.7 ps, both modes, SS/TT/FF | release 1.0 |
+| APB clock | 200 MHz, asynchronous | met; every crossing verified under its scheme, none under `other` | release 1.0 |
+| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | release 1.0 (sdc) |
+| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port-register skew on `clk` 8.5 ps in `func` (limit 33.7) | release 1.0 |
+| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns (41,416 x columns) | bench `+test=workload`, release 1.0 |
+| Cells | about 80,000 | 67,544 synthesized, 85,573 placed | release 1.0 |
+| SLVT share | at most 28% | 11.1% of placed cells | project checks, release 1.0 |
+| Static IR drop | 3% per rail | VDD 1.20%, VSS 1.08% (SRAMs at 3 mW each, estimate) | release 1.0 |
+| Outline | L-shaped, fixed at RTL freeze | die 246.240 x 209.520 um, notch from (125.280, 106.920), fixed in the floorplan settings and held by the design check and the limits | release 1.0 |
+| Starting utilization | 63% over the L | 63.0% | design check, release 1.0 |
 | Drain latency | at most 11 cycles | 7 | specification, RTL assertion |
 | Drain stage balance | worst slacks within 70 ps | spread 44.0 ps | `runs/stage_slack.csv` |
 | Scan | 16 chains, balanced per clock | 15 `clk` chains of 1,155 or 1,156, one `pclk` chain of 93 | design check, scan shift simulation |
-| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | f3, design check |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2%, 98.4%; 27 of 30, 18 of 20 | f3, `d12e2f8` |
-| Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, f3 |
+| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | release 1.0, design check |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2%, 98.4%; 27 of 30, 19 of 20 | release 1.0 |
+| Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, release 1.0 |
 
-Since the earlier sign-off of `7559abb`, the outline is fixed in the
-floorplan settings, the reset synchronizers' scan bypass is built from a kept
-and-or cell so that sign-off verifies the core reset crossing, and the
-pictures and the records of where the cells and the clock go were added.
+The closure changes since the earlier sign-off of `7559abb` are recorded in
+`runs/release_1_0.rst` with a before-and-after table: the outline fixed in the
+floorplan settings, the reset synchronizers' scan bypass built from a kept
+and-or cell so that sign-off verifies the core reset crossing, pictures of the
+design, and the records of where the cells and the clock go.
 
 ## Closed and open
 
-Closed on the layout of `d12e2f8`: function (bench, coverage, mutants, gate
+Closed on the release layout: function (bench, coverage, mutants, gate
 simulation), logic (equivalence and RTL checks of sign-off, structure,
 crossings), timing in `func` and `shift` at SS, TT and FF with extracted
 parasitics and 5% OCV, clocks, electrical rules, placement, routing, grid,
@@ -70,10 +70,10 @@ Open:
 
 Known weaknesses, none of which fails a check:
 
-- Five mutants survived sign-off's own mutant check of `d12e2f8`, which
+- Four mutants survive sign-off's own mutant check in the release run, which
   passes both bars. They are answered in `runs/mutants.rst`: two are caught by
-  the project's checks inside the design, one by the counter proof, one by a
-  bench run added after that run, and one changes no output.
+  the project's checks inside the design, one by the counter proof, and one
+  changes no output.
 - The equivalence of the routed netlist rests on a reset of 16 rounds of both
   clocks before the comparison starts, within the interface's 100 ns minimum,
   because a register clone may power up unlike its origin (`tools/README.rst`).
