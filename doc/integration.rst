@@ -468,9 +468,9 @@ Three findings bear on later power and area work, and none breaks a target:
   functional repair also pads the short hops between neighbours on a chain.
   Chains ordered along the clock tree's branches would likely need fewer of
   them. That has not been tried.
-* 216 of the 232 port buffers that remain are ``HB1xp67`` delay cells, because
-  the port buffering chooses among all cells that the flow allows, and the
-  delay cells are allowed for hold repair.
+* Most port buffers are ``HB1xp67`` delay cells (229 of the 241 inserted),
+  because the port buffering chooses among all cells that the flow allows, and
+  the delay cells are allowed for hold repair.
 * The 503 tie cells hold constant 0 at the data inputs of 504 flip-flops, 496
   of them reserved bits of the layer descriptor words. Synthesis keeps every
   register of the RTL so that the netlist can be compared register by

@@ -251,5 +251,9 @@ Not checked
 The hand-off views were checked as listed in *oatmeal-VQA integration notes*,
 section Hand-off views; no chip-level router or flat chip timing has read
 them. SRAM timing and power are estimates from typical-only views and 3 mW for
-each macro. ``runs/signoff.csv`` is f3's record and was compared, not
-rewritten, in this run.
+each macro. The release run compared ``runs/signoff.csv``
+and could not rewrite it. A second run in the same checkout after the release
+run, ``make signoff SIGNOFF_FLAGS=--record`` with its own output folder (run
+r2, 50 minutes 26 seconds), gave SIGNOFF PASS with 28 checks passed and six
+with nothing to judge, every project check passed again, and the record it
+wrote was byte-identical to the committed one.

@@ -122,3 +122,14 @@ given.
      - 0 (3 gcell edges one track over the adjusted capacity)
      - 0
      - 85,573 cells, 13,379 um2
+   * - r2
+     - the checkout of r1 after it: ``make signoff SIGNOFF_FLAGS=--record``
+       with its own output folder, every project check
+       (``release_1_0.rst``); the record equals f3's byte for byte
+     - final
+     - +14.3 (sign-off)
+     - 0
+     - +11.7 (sign-off, FF, both modes)
+     - 0 (3 gcell edges one track over the adjusted capacity)
+     - 0
+     - 85,573 cells, 13,379 um2

@@ -5,7 +5,8 @@ The tables in this folder are written by the project's scripts from the final
 layout, in ``make signoff`` after the sign-off command, and each names its
 generator in its first line. Those committed now come from the release run
 (``release_1_0.rst``), apart from ``signoff.csv``, which the sign-off command
-writes itself with ``--record``.
+writes itself with ``--record``. The committed ``signoff.csv`` was written by
+run f3 and again, byte for byte, by run r2 on the release commit.
 
 Clone list
 ----------
