@@ -167,6 +167,10 @@ check-faults: $(STAMPS)/route.done
 	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb CORNER=slow OUTPUT=$(FAULT_BUILD)/clock_tree.csv $(PNR) scripts/clock_tree.tcl,clock_tree_none,has.no.clock.tree)
 	$(call expect_failure,DATABASE=$(BUILD)/4_1_cts.odb SPEF_DIR=$(FAULT_BUILD) OUTPUT=$(FAULT_BUILD)/clock_tree.csv $(PNR) scripts/clock_tree.tcl,clock_tree_spef,no.parasitics)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/route_edits.odb DRC_REPORT=$(FAULTS)/route_drc.rpt SDC=$(FAULTS)/route_slack.sdc PENDING=/dev/null $(PNR) scripts/route_gate.tcl,route_gate,drc.*FAIL unrouted.*FAIL macros.*FAIL supply.*FAIL setup_.*FAIL hold_.*FAIL)
+	$(call expect_failure,SIGNOFF_OUT=$(FAULT_BUILD)/none DATABASE=$(ROUTED) OUTPUT=$(FAULT_BUILD)/power_groups.csv $(PNR) scripts/power_groups.tcl,power_groups_missing,no.*power/instances.tsv power.groups:.FAIL)
+	$(call expect_failure,SIGNOFF_OUT=$(FAULTS)/power_groups_header DATABASE=$(ROUTED) OUTPUT=$(FAULT_BUILD)/power_groups.csv $(PNR) scripts/power_groups.tcl,power_groups_header,header.not.known power.groups:.FAIL)
+	$(call expect_failure,SIGNOFF_OUT=$(FAULTS)/power_groups_truncated DATABASE=$(ROUTED) OUTPUT=$(FAULT_BUILD)/power_groups.csv $(PNR) scripts/power_groups.tcl,power_groups_truncated,line.5.not.understood power.groups:.FAIL)
+	$(call expect_failure,SIGNOFF_OUT=$(FAULTS)/power_groups_foreign DATABASE=$(ROUTED) OUTPUT=$(FAULT_BUILD)/power_groups.csv $(PNR) scripts/power_groups.tcl,power_groups_foreign,u_array.no_such_cell are.not.in.instances.tsv power.groups:.FAIL)
 
 # simulations and equivalence of the netlists
 .PHONY: scan-shift reset-x equiv equiv-broken
@@ -210,13 +214,13 @@ ci:
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 FINAL_DB = $(BUILD)/6_final.odb
 
-.PHONY: signoff project-checks cell-origin final-clock-tree final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift
+.PHONY: signoff project-checks cell-origin final-clock-tree final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift power-groups
 signoff: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k project-checks || status=1; exit $$status
 
 # each check runs even when another fails
-project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv cell-origin final-clock-tree
+project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv cell-origin final-clock-tree power-groups
 
 final-stage-slack: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl
@@ -238,6 +242,9 @@ final-slvt: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) $(PNR) scripts/slvt_share.tcl
 sram-power:
 	python3 scripts/sram_power.py $(SIGNOFF_OUT) signoff/$(DESIGN).toml runs/sram_power.csv
+# sign-off's power of each cell on the workload, summed by unit, hold buffers, delay cells and the clock network
+power-groups: $(STAMPS)/final.done
+	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) $(PNR) scripts/power_groups.tcl
 final-scan-shift: $(STAMPS)/final.done
 	sim/scan_shift.sh $(BUILD)/6_final.v
 
