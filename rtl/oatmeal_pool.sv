@@ -454,11 +454,13 @@ module oatmeal_pool (
 
   always_ff @(posedge output_clock) begin
     if (reset) begin
-      score_tdata <= '0;
+      score_tdata[57:0] <= '0;
     end else begin
-      score_tdata <= {6'd0, queue_word[(queue_read_pointer < 2'(QUEUE)) ? queue_read_pointer : 2'd0]};
+      score_tdata[57:0] <= queue_word[(queue_read_pointer < 2'(QUEUE)) ? queue_read_pointer : 2'd0];
     end
   end
+
+  assign score_tdata[63:58] = '0;
 
   // counts and credit
   assign scores_waiting = 3'(queue_count) + 3'(score_tvalid);

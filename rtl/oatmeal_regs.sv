@@ -239,11 +239,18 @@ module oatmeal_regs #(
       .gated_clock (word_clock)
     );
 
-    always_ff @(posedge word_clock) begin
-      if (reset) begin
-        value <= '0;
-      end else begin
-        value <= reg_wdata & DESCRIPTOR_FIELDS[word % 4];
+    // reserved bits read 0 and have no register
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+      if (DESCRIPTOR_FIELDS[word % 4][bit_index]) begin : g_field
+        always_ff @(posedge word_clock) begin
+          if (reset) begin
+            value[bit_index] <= 1'b0;
+          end else begin
+            value[bit_index] <= reg_wdata[bit_index];
+          end
+        end
+      end else begin : g_reserved
+        assign value[bit_index] = 1'b0;
       end
     end
 
