@@ -23,7 +23,7 @@ COMMON = flow/settings.tcl tools/tools.mk
 SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/grid.tcl
 PLACE_SCRIPTS = flow/global_place.tcl flow/scan.tcl flow/repair.tcl flow/clone.tcl flow/broadcast.tcl signoff/oatmeal_vqa.toml
-CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/drain_balance.tcl flow/eco_shift.tcl
 FINAL_SCRIPTS = flow/fill.tcl flow/final.tcl flow/merge_gds.py signoff/oatmeal_vqa.toml
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/scan.tcl
 load_stage 3_3_clone
 
 # each sram clock gate drives its macro's clock pin alone, and at x2 that pin read 150 to 215 ps of slew at the slow
@@ -40,12 +41,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffer \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew
 
 foreach item $held {
   lassign $item pin net
   $pin connect $net
 }
+
+order_scan_chains_by_clock
 
 # port budgets follow the tree, so the constraints are read again behind it
 set ::clock_tree_built 1
@@ -56,7 +60,7 @@ report_clock_skew > $reports/4_1_cts.skew.txt
 report_clock_latency > $reports/4_1_cts.latency.txt
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

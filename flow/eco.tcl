@@ -14,7 +14,7 @@ report_stage 5_4_eco_before
 global_route -start_incremental
 repair_design -case_ports -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -7,7 +7,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min > $reports/5_3_eco_shift.txt
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_shift_hold_margin
+repair_hold $eco_shift_hold_margin
 
 # the scan enable and scan mode trees are constant in both modes, so the timer gives them no slew until the case
 # analysis on the test pins is lifted; sign-off reads their slew all the same

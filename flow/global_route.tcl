@@ -9,7 +9,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congesti
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

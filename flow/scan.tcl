@@ -273,3 +273,198 @@ proc stitch_scan_chains {} {
   close $out
   puts "scan: [dict size $chains] chains stitched"
 }
+
+# scan flip-flops grouped by the clock net at their pins, the leaves in the order of a walk down the tree
+proc scan_leaf_order {port_net} {
+  set order {}
+  set pending [list $port_net]
+  set visited {}
+  set position {0 0}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    set sinks {}
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $inst
+      } elseif {[regexp {^(BUF|INV|ICG|CKINV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend drivers [list $inst [$output getNet]]
+          }
+        }
+      }
+    }
+    if {[llength $sinks]} {
+      lappend order $sinks
+    }
+
+    # the nearest branch first, so that neighbouring leaves follow each other
+    set branches {}
+    foreach item $drivers {
+      lassign $item inst output
+      lassign [$inst getLocation] x y
+      lassign $position px py
+      lappend branches [list [expr {abs($x - $px) + abs($y - $py)}] $output $x $y]
+    }
+    set next {}
+    foreach branch [lsort -integer -index 0 $branches] {
+      lappend next [lindex $branch 1]
+    }
+    if {[llength $branches]} {
+      set position [lrange [lindex [lsort -integer -index 0 $branches] 0] 2 3]
+    }
+    set pending [concat $next $pending]
+  }
+  return $order
+}
+
+# flip-flops of one leaf in a nearest-neighbour walk from where the last leaf ended
+proc scan_walk {insts position} {
+  set left $insts
+  set walk {}
+  while {[llength $left]} {
+    lassign $position px py
+    set best 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      lassign [[lindex $left $index] getLocation] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend walk $inst
+    set position [$inst getLocation]
+  }
+  return [list $walk $position]
+}
+
+# once the clock tree stands, each chain is stitched again leaf by leaf, so that neighbours on a chain share a
+# clock buffer and their short hops need no hold buffer
+proc order_scan_chains_by_clock {} {
+  global scan_chain_count scan_apb_chain
+  set block [ord::get_db_block]
+
+  # runs of flip-flops that feed each other stay together, under the leaf of their head
+  set next {}
+  set has_previous {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set successor [scan_successor $inst]
+    if {$successor ne "" && $successor ne $inst && ![dict exists $has_previous $successor]
+        && [scan_clock_source [$successor findITerm CLK]] eq [scan_clock_source [$inst findITerm CLK]]} {
+      dict set next $inst $successor
+      dict set has_previous $successor 1
+    }
+  }
+
+  set chains {}
+  foreach source {clk pclk} {
+    set runs {}
+    set position {0 0}
+    foreach leaf [scan_leaf_order [[$block findBTerm $source] getNet]] {
+      set heads {}
+      foreach inst $leaf {
+        if {![dict exists $has_previous $inst]} {
+          lappend heads $inst
+        }
+      }
+      lassign [scan_walk $heads $position] walk position
+      foreach head $walk {
+        set run [list $head]
+        while {[dict exists $next [lindex $run end]] && [llength $run] < 64} {
+          lappend run [dict get $next [lindex $run end]]
+        }
+        lappend runs $run
+      }
+    }
+    if {$source eq "pclk"} {
+      dict set chains $scan_apb_chain [concat {*}$runs]
+    } else {
+      set index 0
+      foreach chain [scan_cut $runs [expr {$scan_chain_count - 1}]] {
+        dict set chains $index $chain
+        incr index
+      }
+    }
+  }
+
+  # every scan flip-flop must be on exactly one chain
+  set count 0
+  set seen {}
+  dict for {index chain} $chains {
+    foreach inst $chain {
+      if {[dict exists $seen [$inst getName]]} {
+        error "[$inst getName] is ordered twice"
+      }
+      dict set seen [$inst getName] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
+      error "[$inst getName] is on no clock leaf"
+    }
+  }
+
+  # wiring from the port side of each chain to its scan_out gate
+  set old_nets {}
+  set out [open $::reports/scan_chains.txt w]
+  for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set chain [dict get $chains $index]
+    set input [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        lappend old_nets [[$si getNet] getName]
+        $si disconnect
+      }
+      $si connect $input
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      }
+      set input [$output getNet]
+    }
+    set gate_input [[$block findInst scan_out_gate_$index] findITerm A]
+    lappend old_nets [[$gate_input getNet] getName]
+    $gate_input disconnect
+    $gate_input connect $input
+    puts $out "chain $index length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
+  }
+  close $out
+
+  # buffers left without a load on the old scan wiring
+  set removed 0
+  while {[llength $old_nets]} {
+    set old_nets [lassign $old_nets name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} continue
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend old_nets [$input_net getName]
+    }
+  }
+  puts "scan: [dict size $chains] chains ordered along the clock tree, $removed unloaded buffers removed"
+}

@@ -13,9 +13,11 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 set corner_tags {slow SS fast FF}
 
 # barred cells
-# weak x1p and xp cells ease routing; flip-flops without a scan twin, latches and clock gates are never added by the flow
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
-# the delay cells are freed for hold repair, mostly on the scan chains, where they take less area than buffers
+# weak x1p and xp cells ease routing; flip-flops without a scan twin, latches, clock gates and clock inverters are
+# never added by the flow
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG* CKINVDC*}
+# the delay cells are freed for hold repair alone, where they take less area than buffers; port buffering and
+# the slew, load and setup repairs use buffers
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
@@ -69,6 +71,10 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
+# leaf clusters are driven by x8 buffers, which draw about 60% of the x12f's internal power at these loads, and a
+# register clock slew of up to 60 ps lets each of them take more sinks
+set clock_leaf_buffer BUFx8_ASAP7_75t_R
+set clock_max_slew 60
 set macro_clock_gate ICGx5_ASAP7_75t_R
 
 # repair
@@ -141,8 +147,13 @@ proc load_stage {stage {sdc ""}} {
   read_sdc $sdc
   set_wire_values
   set_dont_use $dont_use
-  unset_dont_use $::hold_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }
 
 proc save_stage {stage {with_def 0}} {

@@ -4,7 +4,7 @@ load_stage 4_1_cts $shift_sdc
 # scan shift paths are only timed in the shift mode
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 report_worst_slack -min > $reports/4_2_shift_hold.txt
