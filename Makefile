@@ -248,6 +248,13 @@ power-groups: $(STAMPS)/final.done
 final-scan-shift: $(STAMPS)/final.done
 	sim/scan_shift.sh $(BUILD)/6_final.v
 
+# the views check seen failing on standalone constraints with one port delay moved by 0.5 ps
+.PHONY: views-faults
+views-faults:
+	@mkdir -p $(FAULT_BUILD)
+	VIEWS=$(BUILD)/views FAULT_VIEWS=$(FAULT_BUILD)/views tclsh $(FAULTS)/views_port_delay.tcl
+	$(call expect_failure,VIEWS=$(FAULT_BUILD)/views sta -no_init -no_splash -exit flow/views_check.tcl,views_port_delay,ports-func-SS:.FAIL.*patch_tready)
+
 # the committed pictures in doc/, drawn from the final layout
 .PHONY: pictures
 pictures: $(STAMPS)/final.done

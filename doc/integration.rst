@@ -482,7 +482,8 @@ Hand-off views
 ``make views`` builds the views from the final database into
 ``build/oatmeal_vqa/views/`` after ``make final``, and checks each of them. It
 rebuilds the folder from empty, so a failed run leaves no mixture of old and
-new views. Logs are in ``build/oatmeal_vqa/logs/views*.log``.
+new views. Logs are in ``build/oatmeal_vqa/logs/views*.log``, and those of the
+check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
 
 .. list-table::
    :header-rows: 1
@@ -523,10 +524,19 @@ new views. Logs are in ``build/oatmeal_vqa/logs/views*.log``.
        load is annotated.
      - Agreement with sign-off's own extraction, which uses its own via
        resistances.
-   * - ``oatmeal_vqa.func.sdc``, ``oatmeal_vqa.shift.sdc``
-     - the block's constraints of both modes, as signed off
-     - Each reads on the netlist without a warning or an error.
-     - Use by a tool without the sign-off command's helper (see below).
+   * - ``oatmeal_vqa.func.SS.sdc``, ``.func.TT.sdc``, ``.func.FF.sdc``,
+       ``oatmeal_vqa.shift.SS.sdc``, ``.shift.TT.sdc``, ``.shift.FF.sdc``
+     - the block's constraints of each mode for one corner, standing alone,
+       with every port delay written as a number for that corner
+     - No line sources a file, reads an environment variable or names a
+       reference pin, and every port delay is a plain number. Each file
+       reads without a warning in a timer session of its own with its
+       corner's cell libraries, the netlist and the corner's SPEF. There it
+       gives the same worst setup and hold slack at each of the 320 signal
+       ports as the block's own constraints read in the same way, within
+       0.1 ps.
+     - Use at the chip with the timing models, and agreement with the port
+       slacks on sign-off's own parasitics.
    * - ``oatmeal_vqa.gds``
      - merged layout
      - The only top cell is ``oatmeal_vqa``, the layout lies within the
@@ -547,10 +557,45 @@ and the ``shift`` constraints. The model writer leaves out exceptions given
 with ``-to`` or ``-through``, which here are the bounds on the APB bridge
 crossing, so a model may be tighter than the block's own sign-off there.
 
-The constraints source the sign-off command's helper that places port delays
-at the mean clock arrival. A tool without that helper needs the ``source``
-line removed and the two calls of ``at_mean_arrival`` replaced by plain
-``-clock`` options, which count from the clock port instead.
+The block's own constraints count every port budget from the mean clock
+arrival at the block's registers. They source the sign-off command's helper,
+which gives each port delay the clock pin of the register nearest that mean as
+its reference pin, and the timer then adds that pin's clock arrival to the
+delay. The constraints in the views hold the same timing without the helper.
+Each file is written for one corner in a session with only that corner's cell
+libraries and parasitics, in which the block's constraints are read as
+sign-off reads them. The reference pin is then replaced by its arrival, which
+the timer takes late for a ``-max`` delay and early for a ``-min`` delay, at
+inputs and outputs alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Written as
+   * - input, ``-max``
+     - budget + late arrival of the reference pin
+   * - input, ``-min``
+     - budget + early arrival of the reference pin
+   * - output, ``-max``
+     - budget - late arrival of the reference pin
+   * - output, ``-min``
+     - budget - early arrival of the reference pin
+
+Every delay then counts from the clock's edge at its port. A comment above the
+delays names the reference register of each clock and its two arrivals at that
+corner. ``set_propagated_clock [all_clocks]`` takes the place of the helper,
+which propagates the clocks once the tree is built, and every other line of the
+block's constraints is kept. The files therefore apply to the routed block
+only.
+
+The router's own timer reads the helper differently and takes another
+reference register, and a timer without the layout database counts the SRAM
+clock pins into the mean. Both the files and their check therefore come from
+OpenROAD sessions of the kind that sign-off runs. The arrivals rest on the
+parasitics in the views, while sign-off extracts the layout afresh, so the
+port slacks that sign-off reports can differ slightly from those of these
+files.
 
 The SRAM macros stand in the GDS as empty cells under their LEF names
 (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_128x64``), because the

@@ -8,11 +8,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# netlist and constraints of both modes
+# netlist; the constraints follow with each corner's timing views
 write_verilog $views/$design.v
-foreach mode {func shift} {
-  file copy -force constraints/$design.$mode.sdc $views/$design.$mode.sdc
-}
 
 # outline and ports as the database has them, for the checks of every view
 set outline [lmap point [[$block getDieAreaPolygon] getPoints] {
@@ -178,4 +175,4 @@ foreach name $blocked {
 puts $out "  END\nEND $design\nEND LIBRARY"
 close $out
 file delete $draft
-puts "views: abstract, netlist and constraints in $views"
+puts "views: abstract and netlist in $views"

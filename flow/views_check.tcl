@@ -1,5 +1,8 @@
 source flow/settings.tcl
 set views $results/views
+if {[info exists ::env(VIEWS)] && $::env(VIEWS) ne ""} {
+  set views $::env(VIEWS)
+}
 set corners {SS TT FF}
 set failures 0
 
@@ -231,15 +234,163 @@ foreach corner $corners {
     "[llength $warnings] warnings, [llength $loaded] loaded drivers unannotated [join [concat [lrange $warnings 0 2] [lrange $loaded 0 4]] {, }]"
 }
 
-# constraints of both modes read against the netlist without a warning
-set ::clock_tree_built 1
+# standalone constraints: no helper, no environment, every port delay a number
+set delay_form {^set_(input|output)_delay -clock \S+ (-rise |-fall |-add_delay )*-(max|min) -?[0-9]+(\.[0-9]+)? \S.*$}
 foreach mode {func shift} {
-  sta::redirect_string_begin
-  set status [catch {read_sdc $views/$design.$mode.sdc} message]
-  set text [sta::redirect_string_end]
-  set warnings [regexp -all -line -inline {^(?:Warning|Error).*$} $text]
-  verdict sdc-$mode [expr {!$status && ![llength $warnings]}] "[join [lrange [concat $warnings [expr {$status ? $message : {}}]] 0 2] {, }]"
+  foreach corner $corners {
+    set file $views/$design.$mode.$corner.sdc
+    if {![file exists $file]} {
+      verdict sdc-$mode-$corner 0 "no file $file"
+      continue
+    }
+    set wrong {}
+    set delays 0
+    foreach line [split [read_text $file] \n] {
+      if {[regexp {^\s*#} $line]} continue
+      if {[regexp {\msource\M|env\(|at_mean_arrival|mean_clock_arrival|-reference_pin|\{\*\}} $line]} {
+        lappend wrong "'$line'"
+      } elseif {[regexp {^\s*set_(input|output)_delay\M} $line]} {
+        if {[regexp $delay_form $line]} {
+          incr delays
+        } else {
+          lappend wrong "unparsed '$line'"
+        }
+      }
+    }
+    verdict sdc-$mode-$corner [expr {![llength $wrong] && $delays}] "$delays port delays as numbers [join [lrange $wrong 0 2] {, }]"
+  }
 }
+
+# port slacks of each standalone file against the project's constraints, each read in a session of its own
+# on the netlist with the corner's parasitics, as sign-off reads them
+# the sessions run OpenROAD, because in this timer the helper finds no database and counts the SRAM clock
+# pins into the mean, which moved its reference register and the port slacks by 1.7 ps at TT
+set scratch [file join [file dirname [file normalize $views]] views_ports]
+file delete -force $scratch
+file mkdir $scratch
+set jobs {}
+foreach mode {func shift} {
+  foreach corner $corners {
+    if {![file exists $views/$design.$mode.$corner.sdc]} continue
+    foreach {kind sdc} [list project constraints/$design.$mode.sdc standalone $views/$design.$mode.$corner.sdc] {
+      set name $kind.$mode.$corner
+      lappend jobs [list $name $scratch/$name.log \
+        [list THREADS=1 CORNER=$corner SDC=$sdc VIEWS=$views STANDALONE= SLACKS=$scratch/$name.txt]]
+    }
+  }
+}
+
+# as many sessions at once as THREADS, one thread each
+set width [expr {[info exists ::env(THREADS)] ? max(1, $::env(THREADS)) : 1}]
+set running {}
+set failed {}
+foreach job [concat $jobs [lrepeat $width {}]] {
+  if {[llength $running] >= $width || ($job eq {} && [llength $running])} {
+    set running [lassign $running oldest]
+    lassign $oldest name channel
+    if {[catch {close $channel}]} {
+      dict set failed $name 1
+    }
+  }
+  if {$job ne {}} {
+    lassign $job name log settings
+    lappend running [list $name [open |[list env {*}$settings openroad -no_init -no_splash -exit flow/views_sdc.tcl >& $log] w]]
+  }
+}
+
+proc read_slacks {file sdc corner} {
+  if {![file exists $file]} {
+    return [list 0 "no file $file"]
+  }
+  set lines [split [string trimright [read_text $file] \n] \n]
+  if {[lindex $lines 0] ne [list # $sdc $corner]} {
+    return [list 0 "$file is for '[lindex $lines 0]'"]
+  }
+  set slacks {}
+  foreach line [lrange $lines 1 end] {
+    if {[catch {llength $line} count] || $count != 3} {
+      return [list 0 "unparsed line '$line' in $file"]
+    }
+    dict set slacks [lindex $line 0] [lrange $line 1 2]
+  }
+  return [list 1 $slacks]
+}
+
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e30}
+}
+
+set compared 0
+set worst 0.0
+set worst_at ""
+foreach mode {func shift} {
+  foreach corner $corners {
+    set standalone_sdc $views/$design.$mode.$corner.sdc
+    if {![file exists $standalone_sdc]} {
+      verdict ports-$mode-$corner 0 "no file $standalone_sdc"
+      continue
+    }
+    set problems {}
+    foreach kind {project standalone} sdc [list constraints/$design.$mode.sdc $standalone_sdc] {
+      set name $kind.$mode.$corner
+      if {[dict exists $failed $name]} {
+        set last [lindex [regexp -all -line -inline {^views sdc: .*$} [read_text $scratch/$name.log]] end]
+        lappend problems "$kind session failed ($last), see $scratch/$name.log"
+        continue
+      }
+      lassign [read_slacks $scratch/$name.txt $sdc $corner] ok result
+      if {$ok} {
+        set $kind $result
+      } else {
+        lappend problems $result
+      }
+    }
+    if {[llength $problems]} {
+      verdict ports-$mode-$corner 0 [join $problems {, }]
+      continue
+    }
+    set wrong {}
+    set largest 0.0
+    set largest_at ""
+    set timed 0
+    if {[dict size $project] != [dict size $signals] || [lsort [dict keys $project]] ne [lsort [dict keys $standalone]]} {
+      lappend wrong "ports differ: [dict size $project] with the project's, [dict size $standalone] standalone, [dict size $signals] signal ports"
+    }
+    dict for {port values} $project {
+      if {![dict exists $standalone $port]} continue
+      foreach check {setup hold} value $values other [dict get $standalone $port] {
+        if {$value eq $other} {
+          incr timed [finite $value]
+          continue
+        }
+        if {![finite $value] || ![finite $other]} {
+          lappend wrong "$port $check $other against $value"
+          continue
+        }
+        incr timed
+        set difference [expr {abs($other - $value)}]
+        if {$difference > $largest} {
+          set largest $difference
+          set largest_at "$port $check"
+        }
+        if {$difference > 0.1} {
+          lappend wrong [format "%s %s %.4f against %.4f ps" $port $check $other $value]
+        }
+      }
+    }
+    incr compared $timed
+    if {$largest_at eq ""} {
+      set largest_at "every slack identical"
+    } elseif {$largest > $worst} {
+      set worst $largest
+      set worst_at "$largest_at, $mode $corner"
+    }
+    verdict ports-$mode-$corner [expr {![llength $wrong]}] \
+      [format "%d ports, %d finite setup and hold slacks, largest difference from the project's %.4f ps (%s) %s" \
+        [dict size $project] $timed $largest $largest_at [join [lrange $wrong 0 4] {, }]]
+  }
+}
+puts [format "views check ports: %d finite slacks compared in both modes at every corner, largest difference %.4f ps (%s)" $compared $worst $worst_at]
 
 # liberty: loads, one cell, every signal port with its direction, supply pins, its own corner's clock tree
 set insertion {}

@@ -44,3 +44,25 @@ report_parasitic_annotation
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "views: $corner model and parasitics in $views"
+
+# standalone constraints of both modes
+# each mode is read in a timer session of its own with this corner alone, as sign-off reads it, because this
+# session takes a different reference register from the helper and would give other numbers
+set threads [expr {max(1, $::env(THREADS) / 2)}]
+set sessions {}
+foreach mode {func shift} {
+  set sdc [set ${mode}_sdc]
+  set standalone $views/$design.$mode.$corner.sdc
+  set log $results/logs/views_sdc.$mode.$corner.log
+  file delete $standalone
+  set command [list env THREADS=$threads CORNER=$corner SDC=$sdc VIEWS=$views STANDALONE=$standalone SLACKS= \
+    openroad -no_init -no_splash -exit flow/views_sdc.tcl >& $log]
+  lappend sessions [list $mode $standalone $log [open |$command w]]
+}
+foreach session $sessions {
+  lassign $session mode standalone log channel
+  if {[catch {close $channel}] || ![file exists $standalone]} {
+    error "no standalone $mode constraints at $corner, see $log"
+  }
+  puts "views: $corner $mode constraints in $standalone"
+}
