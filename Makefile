@@ -24,7 +24,7 @@ SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) tools/tool
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/grid.tcl
 PLACE_SCRIPTS = flow/global_place.tcl flow/scan.tcl flow/repair.tcl flow/clone.tcl flow/broadcast.tcl signoff/oatmeal_vqa.toml
 CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl
-ROUTE_SCRIPTS = flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/drain_balance.tcl flow/eco_shift.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/drain_balance.tcl flow/eco_shift.tcl flow/threshold.tcl
 FINAL_SCRIPTS = flow/fill.tcl flow/final.tcl flow/merge_gds.py signoff/oatmeal_vqa.toml
 
 .PHONY: synth floorplan place cts route final clean-flow FORCE
@@ -87,6 +87,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	$(call run_stage,5_2_detail_route,flow/detail_route.tcl)
 	$(call run_stage,5_3_eco_shift,flow/eco_shift.tcl)
 	$(call run_stage,5_4_eco,flow/eco.tcl)
+	$(call run_stage,5_5_threshold,flow/threshold.tcl)
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
@@ -107,7 +108,7 @@ clean-flow:
 # project checks of the layout: clones, drain stage balance, clocks, floorplan and scan targets
 FAULTS = tests/cases/faults
 FAULT_BUILD = $(BUILD)/faults
-ROUTED = $(BUILD)/5_4_eco.odb
+ROUTED = $(BUILD)/5_5_threshold.odb
 ROUTED_DRC = $(BUILD)/reports/5_4_eco_drc.rpt
 SPEF ?=
 

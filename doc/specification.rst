@@ -535,6 +535,14 @@ shifts its own chains: sixteen chains, none mixing ``clk`` and ``pclk``.
 ``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. Scan shift must be
 followed by a core reset.
 
+The chains are first stitched by location after placement, and stitched
+again once the clock tree is built: each clock's tree is walked from its port,
+nearest branch first, and the flip-flops of each leaf follow each other on a
+chain. Neighbours on a chain then share a clock buffer except where a chain
+passes from one leaf to the next, so the hold check at a scan input rarely
+needs a hold buffer. Register pairs that feed each other directly (shift
+registers and synchronizers) stay together in their order.
+
 With ``scan_mode`` at 1 and ``scan_en`` at 0, as in a tester's capture cycle,
 every register takes its functional input and each reset port reaches its
 reset tree without the synchronizer. ``core_reset_root`` then takes the
@@ -608,7 +616,11 @@ Clock tree
 ==========
 
 ``clk`` has one tree from the south pin, built with BUFx4, BUFx8 and BUFx12f
-buffers under a skew bound of 30 ps, and its wires are estimated on M5. The
+buffers under a skew bound of 30 ps, and its wires are estimated on M5. Each
+leaf cluster is driven by a BUFx8, and the tree aims at a register clock slew
+of 60 ps, so that a leaf takes about 23 registers. The BUFx12f draws about 1.7
+times the internal power of the BUFx8 at these loads, and leaves of x12f
+buffers made up half of an earlier tree's power. The
 SRAM clock pins are taken off the net while the tree is built, so that the
 tree builder does not give them a macro tree of their own, and are joined to
 the register tree afterwards. Each SRAM wrapper's clock gate is the strongest

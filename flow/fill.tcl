@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 5_4_eco
+load_stage 5_5_threshold
 
 filler_placement $fill_masters
 global_connect

@@ -43,6 +43,13 @@ Other tables
 
 * ``cells_added.csv`` (``scripts/cell_origin.tcl``): cells added and removed
   in each flow stage, by kind, against the synthesized netlist.
+* ``cell_figures.csv`` (``scripts/cell_origin.tcl``): placed cells, hold
+  buffers and those of them that drive only scan inputs, delay cells by the
+  repair that placed them, and flip-flops with a constant data input, on the
+  final database.
+* ``power_groups.csv`` (``scripts/power_groups.tcl``): sign-off's power of
+  each cell on the workload at TT, summed by unit, hold buffers, delay cells
+  and the clock network.
 * ``clock_tree.csv`` (``scripts/clock_tree.tcl``): clock buffers by master and
   level, and insertion at SS and FF for each kind of clock sink, with the final
   sign-off run's parasitics.

@@ -80,6 +80,7 @@ set stages {
   5_2_detail_route flow/detail_route.tcl
   5_3_eco_shift flow/eco_shift.tcl
   5_4_eco flow/eco.tcl
+  5_5_threshold flow/threshold.tcl
   6_1_fill flow/fill.tcl
   6_final flow/final.tcl
 }
