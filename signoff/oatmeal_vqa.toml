@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into 16 chains after placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "constant_output"
+names = ["score_tdata[58]", "score_tdata[59]", "score_tdata[60]", "score_tdata[61]", "score_tdata[62]", "score_tdata[63]"]
+reason = "bits 63 to 58 of the score word are reserved and always 0 by the score word format, so they have no register"
+
 # bumps 50 um apart for each rail, checkered between the rails, each on the nearest m9 strap of its net
 [power]
 mode = "func"
