@@ -349,13 +349,16 @@ set difference [expr {$placed - [dict size $synthesized]}]
 
 # figures of the final layout: hold buffers, delay cells by the repair that placed them, flip-flops at a constant;
 # the flow frees the delay cells only inside hold repair, which may also resize a port buffer or a rebuffer into one
-set figures [dict create placed_cells $placed synthesized_cells [dict size $synthesized] hold_buffers 0 \
+set figures [dict create placed_cells $placed placed_standard_cells 0 synthesized_cells [dict size $synthesized] hold_buffers 0 \
   hold_buffers_scan_only 0 delay_cells 0 delay_cells_placed_by_other_repair 0 delay_cells_resized_by_hold_repair 0 \
   flip_flops 0 constant_flip_flops 0]
 set delay_outside {}
 set constant_flops {}
 dict for {name item} $final {
   lassign $item master type scan constant
+  if {![physical $type] && $type ne "BLOCK"} {
+    dict incr figures placed_standard_cells
+  }
   set kind [expr {[dict exists $origin $name] ? [dict get $origin $name] : "synthesized"}]
   if {[string match "hold repair*" $kind]} {
     dict incr figures hold_buffers
