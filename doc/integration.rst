@@ -8,13 +8,14 @@ one instance. These notes give what the chip needs to place, supply, connect
 and time the macro. Port behaviour is specified in *oatmeal-VQA interface*,
 and the units, clocks and modes in *oatmeal-VQA specification*.
 
-Figures come from the release run on a clean checkout of commit
-``2109acf``: ``make final``, then the whole sign-off command with the release
-bars and the project's own checks (``make signoff SIGNOFF_FLAGS=--release``),
-then ``make views``. The
-final sign-off run below is that sign-off, and the views run is that
-``make views``. To rebuild the views, run ``make final`` and then
-``make views`` in a checkout of the same commit.
+Figures come from run r3, the whole sign-off of the release 1.1 layout with
+its record written (``make final``, then ``make signoff
+SIGNOFF_FLAGS=--record``, which also runs the project's own checks), and from
+``make views`` on the same layout. The final sign-off run below is r3, and
+the views run is that ``make views``. The release run on a clean checkout of
+the release commit is recorded in ``runs/release_1_1.rst``. To rebuild the
+views, run ``make final`` and then ``make views`` in a checkout of the same
+commit.
 
 Outline
 =======
@@ -116,11 +117,11 @@ listed in the sign-off configuration.
      - Share of the 3%
      - Worst point
    * - ``VDD``
-     - 8.38 mV (1.20%)
-     - 40%
+     - 7.92 mV (1.13%)
+     - 38%
      - weight memory bank 2
    * - ``VSS``
-     - 7.59 mV (1.08%)
+     - 7.52 mV (1.07%)
      - 36%
      - the result ring macro
 
@@ -144,16 +145,43 @@ typical corner and the signed-off period, from the final sign-off run:
    * - 15 SRAM macros, 3 mW each added to their Liberty power
      - 50.1
    * - clock tree and clock gates
-     - 6.6
+     - 5.3
    * - registers
-     - 8.1
+     - 7.7
    * - combinational logic
-     - 4.4
+     - 4.0
    * - total
-     - 69.2
+     - 67.1
 
-The standard cells alone draw 19.1 mW, about 1.43 W per mm2
-of their own area.
+The standard cells alone draw 17.0 mW, about 1.37 W per mm2 of their own
+area. ``scripts/power_groups.tcl`` sums sign-off's power of each cell by unit
+and by kind into ``runs/power_groups.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Power (mW)
+   * - array (``u_array``)
+     - 32,928
+     - 10.64
+   * - top level, mostly the clock trunk
+     - 832
+     - 1.87
+   * - activation feeder (``u_act_feed``)
+     - 5,941
+     - 1.24
+   * - requantizer (``u_requant``)
+     - 18,312
+     - 0.73
+   * - the other nine units
+     - 16,743
+     - 2.51
+
+A cell added by the flow counts in the unit whose cells it drives. The clock
+network (923 ``clk`` and 28 ``pclk`` buffers, 308 clock gates) draws 5.33 mW
+of these 17.0 mW, and the 3,584 hold buffers draw 0.07 mW.
 
 Clocks
 ======
@@ -189,30 +217,31 @@ delays. At zero slew on the clock port they are, in the views run:
      - ``clk`` insertion (ps)
      - ``pclk`` insertion (ps)
    * - SS
-     - 321 to 441
-     - 145 to 156
+     - 313 to 424
+     - 223 to 237
    * - TT
-     - 227 to 311
-     - 103 to 111
+     - 223 to 299
+     - 157 to 168
    * - FF
-     - 175 to 237
-     - 79 to 85
+     - 171 to 228
+     - 119 to 129
 
 These come from the views run, whose views passed every check, with the
-largest ``clk`` insertion at 441, 311 and 237 ps at SS, TT and FF. The chip's clock tree must balance its own sinks
+largest ``clk`` insertion at 424, 299 and 228 ps at SS, TT and FF. The chip's clock tree must balance its own sinks
 against these figures.
 
 Clock tree
 ----------
 
-The ``clk`` tree is built of 1,912 buffers (954 ``BUFx12f``, 692 ``BUFx8`` and
-266 ``BUFx4``, all RVT, no inverters) on M4 to M7, with M5 preferred. It drives
-292 clock gates and 854 ungated registers, and the gates drive the other
-16,480 registers and, one gate each, the 15 SRAM clock pins. Every register
-sits 7 to 9 buffers below the port. The SRAM clock pins are held off the tree
-while it is built and are then joined to their gates, so the tree balances
-each SRAM's clock gate with the registers and the gate's own delay falls on
-the SRAM. The ``pclk`` tree has 13 buffers and 4 levels to its 93 registers.
+The ``clk`` tree is built of 923 buffers (353 ``BUFx12f``, 536 ``BUFx8`` and
+34 ``BUFx4``, all RVT, no inverters) on M4 to M7, with M5 preferred. Each
+leaf cluster is driven by a ``BUFx8``. The tree drives 292 clock gates and
+840 ungated registers, and the gates drive the other 15,978 registers and,
+one gate each, the 15 SRAM clock pins. Every register sits 6 to 8 buffers
+below the port. The SRAM clock pins are held off the tree while it is built
+and are then joined to their gates, so the tree balances each SRAM's clock
+gate with the registers and the gate's own delay falls on the SRAM. The
+``pclk`` tree has 28 buffers and 5 or 6 levels to its 93 registers.
 
 Insertion from the clock port at each kind of sink, from
 ``runs/clock_tree.csv`` (written by ``scripts/clock_tree.tcl`` on the final
@@ -227,32 +256,32 @@ derate):
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``clk``, ungated registers
-     - 854
-     - 381.9 / 389.3 / 397.7
-     - 207.9 / 212.4 / 219.8
+     - 840
+     - 378.0 / 385.2 / 393.0
+     - 205.5 / 211.6 / 216.1
    * - ``clk``, clock-gate clock pins
      - 292
-     - 192.7 / 286.7 / 333.4
-     - 106.8 / 158.7 / 185.0
+     - 199.3 / 292.5 / 348.1
+     - 112.2 / 162.7 / 195.3
    * - ``clk``, registers behind clock gates
-     - 16,480
-     - 378.6 / 391.0 / 404.5
-     - 203.3 / 212.8 / 221.2
+     - 15,978
+     - 369.9 / 381.5 / 396.6
+     - 196.9 / 208.1 / 221.0
    * - ``clk``, SRAM clock gates
      - 15
-     - 385.5 / 400.1 / 412.9
-     - 210.4 / 218.0 / 225.4
+     - 366.3 / 380.9 / 393.3
+     - 204.2 / 210.8 / 214.9
    * - ``clk``, SRAM clock pins
      - 15
-     - 458.6 / 472.5 / 484.2
-     - 244.3 / 252.6 / 259.9
+     - 437.2 / 454.8 / 467.2
+     - 237.7 / 245.9 / 250.1
    * - ``pclk``, all registers
      - 93
-     - 180.1 / 181.2 / 182.4
-     - 94.7 / 96.7 / 98.7
+     - 260.3 / 267.2 / 269.3
+     - 137.4 / 143.0 / 144.6
 
-The registers of ``clk`` lie within 26 ps of each other at SS. The SRAM clock
-pins arrive about 80 ps after the registers. That gives the paths into the
+The registers of ``clk`` lie within 27 ps of each other at SS. The SRAM clock
+pins arrive about 70 ps after the registers. That gives the paths into the
 SRAMs as much more setup time and takes it from the read data, and the hold
 repair at the SRAM inputs adds delay to make up for it.
 
@@ -386,28 +415,29 @@ final database:
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0 to 8
+   * - 2, 7 and 12
      - ``clk``
-     - 1,156 each
-   * - 9 to 14
+     - 1,122 each
+   * - the other twelve of 0 to 14
      - ``clk``
-     - 1,155 each (17,334 in all on ``clk``)
+     - 1,121 each (16,818 in all on ``clk``)
    * - 15
      - ``pclk``
      - 93
 
-The 68 cloned copies of the array's wave and drain-select registers are scan
-flip-flops on the chains like any other. The clone step appends each to the
-shortest ``clk`` chain of the moment, which keeps the chains within one
-flip-flop of each other. The hand-off holds no test patterns.
+The chains are stitched again once the clock tree is built, leaf by leaf
+along the tree, so that neighbours on a chain share a clock buffer. The 54
+cloned copies of the array's wave and drain-select registers are scan
+flip-flops on the chains like any other. The hand-off holds no test patterns.
 
 Cells
 =====
 
-Synthesis gives 67,559 cells, the 15 SRAMs included, and the final database
-holds 85,588 without filler, decap and tap cells. ``scripts/cell_origin.tcl``
-compares the netlist with the database of each flow stage and writes
-``runs/cells_added.csv``, from which the table is taken.
+Synthesis gives 66,789 cells, the 15 SRAMs included, and the final database
+holds 74,771 without filler, decap and tap cells (74,756 standard cells).
+``scripts/cell_origin.tcl`` compares the netlist with the database of each
+flow stage and writes ``runs/cells_added.csv``, from which the table is taken,
+and the figures of the final layout in ``runs/cell_figures.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -416,40 +446,40 @@ compares the netlist with the database of each flow stage and writes
      - Added
      - Removed
      - Stages
-   * - scan flip-flop swap (17,359 flip-flops, none added)
+   * - scan flip-flop swap (16,857 flip-flops, none added)
      - 0
      - 0
      - floorplan
-   * - register clones (68 flip-flops, 42 inverters)
-     - 110
+   * - register clones (54 flip-flops, 33 inverters)
+     - 87
      - 0
      - clone step
    * - clock tree
-     - 1,925
+     - 951
      - 0
      - clock tree
    * - hold repair in ``func``
-     - 10,594
+     - 3,147
      - 0
-     - clock tree (3,787), global route (6,773), others (34)
+     - clock tree (1,093), global route (1,960), others (94)
    * - hold repair in ``shift``
-     - 1,161
+     - 437
      - 0
-     - shift hold (310), shift ECO (851)
+     - shift hold (128), shift ECO (309)
    * - slew and load repair
-     - 4,257
-     - 1,169
-     - global placement (4,006), repair, clone step
+     - 4,175
+     - 1,246
+     - global placement (3,931), repair, clone step
    * - port buffers
-     - 241
-     - 9
+     - 227
+     - 4
      - global placement
    * - setup repair
-     - 1,487
-     - 240
+     - 1,630
+     - 177
      - repair, clone step, clock tree
    * - tie cells
-     - 503
+     - 2
      - 0
      - repair
    * - scan output gates
@@ -458,23 +488,24 @@ compares the netlist with the database of each flow stage and writes
      - scan stitching
    * - synthesized cells removed by repair
      - 0
-     - 847
+     - 1,263
      -
 
-Three findings bear on later power and area work, and none breaks a target:
+The threshold stage changes no cell count: it gave 11,982 cells a higher
+threshold voltage. Of the hold buffers, 319 drive only scan inputs, because
+the chains are stitched along the clock tree once it is built. The flow
+frees the delay cells only inside hold repair, so no other repair places one
+(``delay_cells_placed_by_other_repair`` is 0). Hold repair also resized 50
+port buffers and rebuffers into delay cells where that mended a hold miss.
 
-* 8,531 of the 11,755 hold buffers drive only scan inputs. The scan
-  flip-flop's hold check on its scan input holds in both modes, so the
-  functional repair also pads the short hops between neighbours on a chain.
-  Chains ordered along the clock tree's branches would likely need fewer of
-  them. That has not been tried.
-* Most port buffers are ``HB1xp67`` delay cells (229 of the 241 inserted),
-  because the port buffering chooses among all cells that the flow allows, and
-  the delay cells are allowed for hold repair.
-* The 503 tie cells hold constant 0 at the data inputs of 504 flip-flops, 496
-  of them reserved bits of the layer descriptor words. Synthesis keeps every
-  register of the RTL so that the netlist can be compared register by
-  register, and these bits are always written with 0.
+Two flip-flops keep a constant data input, and synthesis keeps both because
+every RTL register is kept for the register-by-register comparison:
+
+* ``u_array.drain_column_q[3]``, bit 3 of the drain column number, which is
+  0 at 8 columns and is needed at 9 and 10 columns.
+* ``u_sequencer.weight_count[1]``, bit 1 of a layer's weight word count. The
+  count is either eight times the words of a layer or a kernel area of 1, 4,
+  9 or 16, and none of these has bit 1 set.
 
 Hand-off views
 ==============
@@ -622,7 +653,7 @@ Known limitations
   notch pins through their obstruction cuts is untried.
 * No chip-level timing with these models, or flat with the netlist and SPEF,
   has been run. The timing models cover ``func`` only.
-* The array has 8 columns. The synthesized size (67,544 cells) is below
+* The array has 8 columns. The synthesized size (66,789 cells) is below
   the specification's estimate of about 80,000, because 9 or 10 columns would
   never hold a pixel under tiles that never cross a row.
 * The equivalence of the routed netlist with the RTL assumes a reset of at

@@ -2,10 +2,13 @@ Surviving mutants
 =================
 
 The sign-off mutant check runs the bench against 30 mutants of the whole RTL
-and 20 of its control logic. In the release run (``release_1_0.rst``) 27 of 30
-and 19 of 20 were caught or proved equivalent, against bars of 26 and 14, and
-four mutants survived: all 15, 18 and 24 and control 90. Each of them had
-survived the earlier runs too. Each was rebuilt by hand in a copy of the RTL
+and 20 of its control logic. In the release 1.0 run (``release_1_0.rst``) 27
+of 30 and 19 of 20 were caught or proved equivalent, against bars of 26 and
+14, and four mutants survived: all 15, 18 and 24 and control 90. Each of them
+had survived the earlier runs too. The RTL of release 1.1 keeps no register
+for reserved bits, and the mutants drawn from it number the array enable
+mutant 25 instead of 24. The same four changes survive there, with the same
+counts, and the table below holds for both releases. Each was rebuilt by hand in a copy of the RTL
 and simulated at 3, 8 and 10 columns, and the reason no bench run sees it was
 looked for. The property check named for mutant 90 was run in a scratch copy
 of the RTL during that search and is not part of the project's checks; a
@@ -45,7 +48,7 @@ shown to change no output.
        modulo 2^32 (k-induction), and a cover reaches the wrap. On the
        mutated counter the proof fails at step 1 (``0x003FFFFF`` plus one
        gives ``0x00000000``); that failure is one of the planted faults.
-   * - all 24
+   * - all 24 (25 in release 1.1)
      - the value that clears the array enable at the end of a patch inverted
      - The enable then stays high after the first patch. Busy, the patch
        period and every port and macro pin stay the same, because each patch

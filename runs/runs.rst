@@ -133,3 +133,25 @@ given.
      - 0 (3 gcell edges one track over the adjusted capacity)
      - 0
      - 85,573 cells, 13,379 um2
+   * - d1
+     - release 1.1 development: RTL without reserved-bit registers, chains
+       stitched along the clock tree, delay cells for hold alone, x8 leaf
+       clock buffers; no threshold stage; ``signoff run --only
+       parasitics,slack,clocks,electrical,power`` (``release_1_1.rst``)
+     - final
+     - +14.7 (sign-off)
+     - 0
+     - +9.4 (sign-off, FF, both modes)
+     - 0 (2 gcell edges one track over the adjusted capacity)
+     - 0
+     - 74,756 cells, 12,401 um2
+   * - r3
+     - d1 with the threshold stage, ``f3f13cf``: whole sign-off with
+       ``--record`` and every project check (``release_1_1.rst``)
+     - final
+     - +7.9 (sign-off)
+     - 0
+     - +12.2 (sign-off, FF, both modes)
+     - 0 (2 gcell edges one track over the adjusted capacity)
+     - 0
+     - 74,756 cells, 12,401 um2

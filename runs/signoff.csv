@@ -1,17 +1,17 @@
 name,figure,value
 oatmeal_vqa,bench_columns,8
 oatmeal_vqa,bench_patch_cycles,5177
-oatmeal_vqa,cell_area_um2,13379.5
+oatmeal_vqa,cell_area_um2,12401.2
 oatmeal_vqa,core_area_um2,49642
 oatmeal_vqa,die_area_um2,51592.2
 oatmeal_vqa,excepted_endpoints,368
 oatmeal_vqa,exceptions,17
-oatmeal_vqa,hold_slack_ns,0.011698
+oatmeal_vqa,hold_slack_ns,0.012237
 oatmeal_vqa,max_delays_ns,15.6734
 oatmeal_vqa,patch_cycles_times_columns,41416
 oatmeal_vqa,period_ns,0.6734
-oatmeal_vqa,power_mw,69.1864
-oatmeal_vqa,setup_slack_ns,0.01435
-oatmeal_vqa,synth_cells,67544
-oatmeal_vqa,timed_endpoints,71992
-oatmeal_vqa,wire_length_um,503180
+oatmeal_vqa,power_mw,67.0522
+oatmeal_vqa,setup_slack_ns,0.007862
+oatmeal_vqa,synth_cells,66774
+oatmeal_vqa,timed_endpoints,70920
+oatmeal_vqa,wire_length_um,483977

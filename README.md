@@ -12,55 +12,74 @@ macros, a core clock of 1.485 GHz and an APB clock of 200 MHz.
 
 ## Status
 
-Release 1.0 is commit `2109acf`. On a clean checkout of it, `make final`
-and then `make signoff SIGNOFF_FLAGS=--release` gave
-**SIGNOFF PASS** under the release bars (29 checks passed, five had nothing to
-judge), every one of the project's own checks passed, and `make views` built
-and checked every hand-off view (58 minutes with eight threads). The record is
-`runs/release_1_0.rst`, and its figures are in `runs/signoff.csv` and the other
-tables in `runs/`.
+Release 1.1 recovers area and power at release 1.0's function, outline, pins
+and constraints. Its layout, built from commit `f3f13cf`, passed the whole sign-off in run r3
+(`make signoff SIGNOFF_FLAGS=--record`, **SIGNOFF PASS**, 28 checks passed, six with nothing
+to judge), every one of the project's own checks passed, and `make views`
+built and checked every hand-off view. The release run on a clean checkout of
+the release commit, under the release bars, is recorded in
+`runs/release_1_1.rst`. The figures below are from r3 and are in
+`runs/signoff.csv` and the other tables in `runs/`.
+
+| Release | Commit | Verdict | Setup / hold (ps) | Power, all / logic and clock (mW) | Placed cells | Record |
+|---|---|---|---|---|---|---|
+| 1.0 | `2109acf` | SIGNOFF PASS, release bars | +14.3 / +11.7 | 69.2 / 19.12 | 85,573 | `runs/release_1_0.rst` |
+| 1.1 | see `runs/release_1_1.rst` | SIGNOFF PASS (r3, record) | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
+
+Release 1.0 stays buildable from its commit.
+
+Targets of release 1.1, each measured by the project's scripts in run r3:
+
+| Figure | Release 1.0 | Target | Release 1.1 | Source |
+|---|---|---|---|---|
+| hold buffers that drive only scan inputs | 8,531 | at most 1,000 | 319 | `runs/cell_figures.csv` |
+| placed standard cells, without filler, decap and tap | 85,573 | at most 78,000 | 74,756 | sign-off, `runs/cell_figures.csv` |
+| logic and clock power on the workload at TT | 19.12 mW | at most 17.2 mW | 16.99 mW | sign-off, `runs/power_groups.csv` |
+| clock network power on the workload at TT | 6.62 mW | at most 5.6 mW | 5.33 mW | sign-off |
+| SLVT share of placed cells | 11.1% | no higher | 5.7% | `make signoff` (SLVT check) |
+| delay cells placed by repair other than hold | 229 | 0 | 0 | `runs/cell_figures.csv` |
+| flip-flops held at a constant | 504 | 0, or each listed | 2, each listed with its reason | `runs/cell_figures.csv`, `doc/integration.rst` section Cells |
+
+Setup slack was spent for power: the threshold stage moved 11,982 cells to a
+higher threshold voltage wherever both modes kept a 5 ps margin at both
+corners, which took the worst setup slack at SS from +14.3 to +7.9 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +14.3 ps, hold +11.7 ps, both modes, SS/TT/FF | release 1.0 |
-| APB clock | 200 MHz, asynchronous | met; every crossing verified under its scheme, none under `other` | release 1.0 |
-| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | release 1.0 (sdc) |
-| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port-register skew on `clk` 8.5 ps in `func` (limit 33.7) | release 1.0 |
-| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns (41,416 x columns) | bench `+test=workload`, release 1.0 |
-| Cells | about 80,000 | 67,544 synthesized, 85,573 placed | release 1.0 |
-| SLVT share | at most 28% | 11.1% of placed cells | project checks, release 1.0 |
-| Static IR drop | 3% per rail | VDD 1.20%, VSS 1.08% (SRAMs at 3 mW each, estimate) | release 1.0 |
-| Outline | L-shaped, fixed at RTL freeze | die 246.240 x 209.520 um, notch from (125.280, 106.920), fixed in the floorplan settings and held by the design check and the limits | release 1.0 |
-| Starting utilization | 63% over the L | 63.0% | design check, release 1.0 |
+| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +7.9 ps, hold +12.2 ps, both modes, SS/TT/FF | r3 |
+| APB clock | 200 MHz, asynchronous | met; every crossing verified under its scheme, none under `other` | r3 |
+| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | r3 (sdc) |
+| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port-register skew on `clk` 8.2 ps in `func` (limit 33.7) | r3 |
+| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns (41,416 x columns) | bench `+test=workload`, r3 |
+| Cells | about 80,000 | 66,774 synthesized, 74,756 placed | r3 |
+| SLVT share | at most 28% | 5.7% of placed cells | project checks, r3 |
+| Static IR drop | 3% per rail | VDD 1.13%, VSS 1.07% (SRAMs at 3 mW each, estimate) | r3 |
+| Outline | L-shaped, fixed at RTL freeze | die 246.240 x 209.520 um, notch from (125.280, 106.920), fixed in the floorplan settings and held by the design check and the limits | r3 |
+| Starting utilization | 63% over the L | 63.0% at RTL freeze, 62.4% on the release 1.1 netlist | design check, r3 |
 | Drain latency | at most 11 cycles | 7 | specification, RTL assertion |
-| Drain stage balance | worst slacks within 70 ps | spread 44.0 ps | `runs/stage_slack.csv` |
-| Scan | 16 chains, balanced per clock | 15 `clk` chains of 1,155 or 1,156, one `pclk` chain of 93 | design check, scan shift simulation |
-| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | release 1.0, design check |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2%, 98.4%; 27 of 30, 19 of 20 | release 1.0 |
-| Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, release 1.0 |
-
-The closure changes since the earlier sign-off of `7559abb` are recorded in
-`runs/release_1_0.rst` with a before-and-after table: the outline fixed in the
-floorplan settings, the reset synchronizers' scan bypass built from a kept
-and-or cell so that sign-off verifies the core reset crossing, pictures of the
-design, and the records of where the cells and the clock go.
+| Drain stage balance | worst slacks within 70 ps | spread 31.4 ps | `runs/stage_slack.csv` |
+| Scan | 16 chains, balanced per clock | 15 `clk` chains of 1,121 or 1,122, one `pclk` chain of 93 | design check, scan shift simulation |
+| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | r3, design check |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2%, 98.4%; 27 of 30, 19 of 20 | r3 |
+| Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, r3 |
 
 ## Closed and open
 
-Closed on the release layout: function (bench, coverage, mutants, gate
+Closed on the release 1.1 layout: function (bench, coverage, mutants, gate
 simulation), logic (equivalence and RTL checks of sign-off, structure,
 crossings), timing in `func` and `shift` at SS, TT and FF with extracted
 parasitics and 5% OCV, clocks, electrical rules, placement, routing, grid,
 power, IR drop, DRC and LVS; the project's drain stage balance, clone record,
 clock reports, SLVT share, floorplan and scan design check, scan shift
 simulation, four-state reset simulation, counter proof, result ring and array
-enable checks, and equivalence of the synthesized and routed netlists with the
-RTL. `signoff/pending` holds no row.
+enable checks, equivalence of the synthesized and routed netlists with the
+RTL, and the views check with the standalone constraints. Every target of
+release 1.1 is met. `signoff/pending` holds no row.
 
 Open:
 
 - The block is smaller than the specification's estimate of about 80,000
-  cells: 67,544 synthesized at `COLUMNS` = 8. The 10 columns whose
+  cells: 66,774 synthesized at `COLUMNS` = 8. The 10 columns whose
   count (76,039) comes nearest 80,000 were not built, because no legal layer is
   wider than eight pixels and tiles never cross a row, so columns 8 and 9 would
   never hold a pixel (`runs/synthesis_first.rst`).
@@ -70,26 +89,35 @@ Open:
 
 Known weaknesses, none of which fails a check:
 
-- Four mutants survive sign-off's own mutant check in the release run, which
-  passes both bars. They are answered in `runs/mutants.rst`: two are caught by
-  the project's checks inside the design, one by the counter proof, and one
-  changes no output.
+- Four mutants survive sign-off's own mutant check, which passes both bars.
+  They are answered in `runs/mutants.rst`: two are caught by the project's
+  checks inside the design, one by the counter proof, and one changes no
+  output.
 - The equivalence of the routed netlist rests on a reset of 16 rounds of both
   clocks before the comparison starts, within the interface's 100 ns minimum,
   because a register clone may power up unlike its origin (`tools/README.rst`).
 - The locked limits set `cells` to 160,000. That figure is the ceiling of
   sign-off's size check, set at twice the block's estimate because synthesis
   settings alone move the count by half, and it is not the size target.
-- Of the 11,755 hold buffers, 8,531 drive only scan inputs, and most port
-  buffers are delay cells (`doc/integration.rst`, section Cells).
+- The worst setup slack is +7.9 ps at SS, against +14.3 ps in release 1.0,
+  because the threshold stage spends slack down to its 5 ps margin.
+- The threshold stage left one end, `u_requant.g_lane[1].u_lane.total_q[43]`,
+  0.07 ps under its 5 ps margin in the flow's own timing, because the change
+  came from cells farther away than the stage looks (`flow/threshold.tcl`).
+- The `pclk` tree's insertion rose from 182 to 269 ps at SS with the x8 leaf
+  buffers, which costs the 200 MHz APB clock nothing but moves its port
+  budgets with the tree.
 
 RTL freeze: the RTL was frozen at commit `ceae3ce`, with the outline above and
 63.0% starting utilization over the L-shaped core of three quarters of
-120.960 x 102.600 um (37,231.5 um2). One RTL change followed, in `179bade`, for
-a reason from the sign-off crossing report: the core reset synchronizer's
-scan bypass had been synthesized with a redundant term that kept `rst_n`
-connected to the reset tree, so the crossing could only be listed unverified.
-The block has one level, so flat timing across a hierarchy does not arise.
+120.960 x 102.600 um (37,231.5 um2). Two RTL changes followed. In `179bade`,
+for a reason from the sign-off crossing report, the core reset synchronizer's
+scan bypass became a kept and-or cell, because synthesis had built it with a
+redundant term that kept `rst_n` connected to the reset tree. In `709d53b`,
+for a reason from the cell record of release 1.0, the reserved bits of the
+layer descriptors and of the score word lost their registers, which had been
+held at 0 by 503 tie cells. The block has one level, so flat timing across a
+hierarchy does not arise.
 
 ## Documents
 
@@ -118,6 +146,7 @@ The test command is `make ci`.
 | `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL |
 | `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
 | `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/oatmeal_vqa.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, both SDCs, each checked |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, standalone SDCs of both modes per corner, each checked |
+| `make views-faults` | the views check seen failing on standalone constraints with one port delay moved |
 | `make pictures` | `doc/layout.png` and `doc/layout_clock.png` from the final layout |
 | `sim/regress.sh` | every bench run in both simulators at 3, 8 and 10 columns |
