@@ -8,6 +8,34 @@ alone, the clock tree's leaves are driven by x8 buffers, and a stage on the
 routed database raises cells to a higher threshold voltage where both modes
 keep their margins. The hand-off views now carry standalone constraints.
 
+Release 1.1 is commit ``37cd430``. Run r4, on a clean checkout of it with
+eight threads, ran ``make final`` and then ``make signoff
+SIGNOFF_FLAGS=--release`` in 58 minutes 26 seconds. The verdict was SIGNOFF
+PASS under the release bars, with 29 checks passed and five with nothing to
+judge (frozen, antenna, rebuilt, levels, faults). The record check compared
+18 figures with ``runs/signoff.csv``, written by r3, and passed. Every
+project check passed and ``make`` ended with exit status 0. In the same
+checkout ``make views`` built and checked every view in 12 minutes 4
+seconds (``views check: every view passed``), and ``make views-faults`` saw
+the views check fail on its planted fault (7 minutes 19 seconds). The final
+DEF and netlist of r4 are byte-identical to r3's, and every table that r4's
+project checks wrote in ``runs/`` equals the committed one except the
+source folder named in the first line of ``sram_power.csv``. A CI dry run of
+``.ci/run`` from a fresh clone of ``37cd430`` with an empty home folder passed
+12 of 12 steps in 24 minutes with four threads.
+
+Lines from the sign-off report of r4::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 543 s
+  PASS  power        4 of 4 items passed, 1678 s
+  PASS  ir           2 of 2 items passed, 1925 s
+  PASS  drc          3 of 3 items passed, 2858 s
+  PASS  mutants      2 of 2 items passed, 2911 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS oatmeal_vqa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Run r3 built the layout from commit ``f3f13cf`` with eight threads (``make
 final``, 8 minutes from placement on, synthesis and floorplan unchanged) and
 ran ``make signoff SIGNOFF_FLAGS=--record`` on it: the whole sign-off command

@@ -155,3 +155,14 @@ given.
      - 0 (2 gcell edges one track over the adjusted capacity)
      - 0
      - 74,756 cells, 12,401 um2
+   * - r4
+     - release 1.1, clean checkout of ``37cd430`` (same layout as r3): whole
+       sign-off under the release bars, every project check and the views
+       (``release_1_1.rst``)
+     - final
+     - +7.9 (sign-off)
+     - 0
+     - +12.2 (sign-off, FF, both modes)
+     - 0 (2 gcell edges one track over the adjusted capacity)
+     - 0
+     - 74,756 cells, 12,401 um2

@@ -12,19 +12,21 @@ macros, a core clock of 1.485 GHz and an APB clock of 200 MHz.
 
 ## Status
 
-Release 1.1 recovers area and power at release 1.0's function, outline, pins
-and constraints. Its layout, built from commit `f3f13cf`, passed the whole sign-off in run r3
-(`make signoff SIGNOFF_FLAGS=--record`, **SIGNOFF PASS**, 28 checks passed, six with nothing
-to judge), every one of the project's own checks passed, and `make views`
-built and checked every hand-off view. The release run on a clean checkout of
-the release commit, under the release bars, is recorded in
-`runs/release_1_1.rst`. The figures below are from r3 and are in
-`runs/signoff.csv` and the other tables in `runs/`.
+Release 1.1 is commit `37cd430`. It recovers area and power at release 1.0's
+function, outline, pins and constraints. On a clean checkout of it, `make
+final` and then `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS**
+under the release bars (run r4: 29 checks passed, five had nothing to judge,
+and the record check compared 18 figures with `runs/signoff.csv`), every one
+of the project's own checks passed, and `make views` built and checked every
+hand-off view (58 minutes with eight threads, and 12 for the views). The layout is byte-identical to
+that of run r3 (commit `f3f13cf`), whose whole sign-off with `--record` wrote
+`runs/signoff.csv` and the other tables in `runs/`, and from which the
+figures below come. The record is `runs/release_1_1.rst`.
 
 | Release | Commit | Verdict | Setup / hold (ps) | Power, all / logic and clock (mW) | Placed cells | Record |
 |---|---|---|---|---|---|---|
 | 1.0 | `2109acf` | SIGNOFF PASS, release bars | +14.3 / +11.7 | 69.2 / 19.12 | 85,573 | `runs/release_1_0.rst` |
-| 1.1 | see `runs/release_1_1.rst` | SIGNOFF PASS (r3, record) | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
+| 1.1 | `37cd430` | SIGNOFF PASS, release bars | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
 
 Release 1.0 stays buildable from its commit.
 
