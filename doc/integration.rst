@@ -589,10 +589,10 @@ with ``-to`` or ``-through``, which here are the bounds on the APB bridge
 crossing, so a model may be tighter than the block's own sign-off there.
 
 The block's own constraints count every port budget from the mean clock
-arrival at the block's registers. They source the sign-off command's helper,
-which gives each port delay the clock pin of the register nearest that mean as
+arrival at the block's registers. They source the sign-off command's arrival procedures,
+which give each port delay the clock pin of the register nearest that mean as
 its reference pin, and the timer then adds that pin's clock arrival to the
-delay. The constraints in the views hold the same timing without the helper.
+delay. The constraints in the views hold the same timing without those procedures.
 Each file is written for one corner in a session with only that corner's cell
 libraries and parasitics, in which the block's constraints are read as
 sign-off reads them. The reference pin is then replaced by its arrival, which
@@ -615,12 +615,12 @@ inputs and outputs alike:
 
 Every delay then counts from the clock's edge at its port. A comment above the
 delays names the reference register of each clock and its two arrivals at that
-corner. ``set_propagated_clock [all_clocks]`` takes the place of the helper,
-which propagates the clocks once the tree is built, and every other line of the
+corner. ``set_propagated_clock [all_clocks]`` takes the place of the procedures,
+which propagate the clocks once the tree is built, and every other line of the
 block's constraints is kept. The files therefore apply to the routed block
 only.
 
-The router's own timer reads the helper differently and takes another
+The router's own timer runs the procedures differently and takes another
 reference register, and a timer without the layout database counts the SRAM
 clock pins into the mean. Both the files and their check therefore come from
 OpenROAD sessions of the kind that sign-off runs. The arrivals rest on the

@@ -234,7 +234,7 @@ foreach corner $corners {
     "[llength $warnings] warnings, [llength $loaded] loaded drivers unannotated [join [concat [lrange $warnings 0 2] [lrange $loaded 0 4]] {, }]"
 }
 
-# standalone constraints: no helper, no environment, every port delay a number
+# standalone constraints: no sourced file, no environment, every port delay a number
 set delay_form {^set_(input|output)_delay -clock \S+ (-rise |-fall |-add_delay )*-(max|min) -?[0-9]+(\.[0-9]+)? \S.*$}
 foreach mode {func shift} {
   foreach corner $corners {
@@ -263,7 +263,7 @@ foreach mode {func shift} {
 
 # port slacks of each standalone file against the project's constraints, each read in a session of its own
 # on the netlist with the corner's parasitics, as sign-off reads them
-# the sessions run OpenROAD, because in this timer the helper finds no database and counts the SRAM clock
+# the sessions run OpenROAD, because in this timer the arrival procedure finds no database and counts the SRAM clock
 # pins into the mean, which moved its reference register and the port slacks by 1.7 ps at TT
 set scratch [file join [file dirname [file normalize $views]] views_ports]
 file delete -force $scratch

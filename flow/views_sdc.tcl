@@ -19,7 +19,7 @@ foreach vt $vt_names {
 foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-# the helper leaves the SRAM clock pins out of the mean only where the database knows the macros from their LEF
+# the arrival procedure leaves the SRAM clock pins out of the mean only where the database knows the macros from their LEF
 read_views
 read_verilog $views/$design.v
 link_design $design
@@ -46,7 +46,7 @@ proc clock_arrival {clock pin} {
   return [list $early $late]
 }
 
-# standalone copy: the helper's reference pin becomes a number for this corner
+# standalone copy: the arrival procedure's reference pin becomes a number for this corner
 if {[info exists ::env(STANDALONE)] && $::env(STANDALONE) ne ""} {
   set in [open $sdc]
   set text [read $in]

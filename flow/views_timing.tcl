@@ -47,7 +47,7 @@ puts "views: $corner model and parasitics in $views"
 
 # standalone constraints of both modes
 # each mode is read in a timer session of its own with this corner alone, as sign-off reads it, because this
-# session takes a different reference register from the helper and would give other numbers
+# session takes a different reference register from the arrival procedure and would give other numbers
 set threads [expr {max(1, $::env(THREADS) / 2)}]
 set sessions {}
 foreach mode {func shift} {
