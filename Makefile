@@ -274,3 +274,5 @@ views: $(STAMPS)/final.done
 	sta -no_init -no_splash -exit flow/views_check.tcl > $(BUILD)/logs/views_check.log 2>&1; status=$$?; \
 	grep -E '^(views check|Error)' $(BUILD)/logs/views_check.log; \
 	[ $$status -eq 0 ] && grep -q '^views check: every view passed' $(BUILD)/logs/views_check.log
+
+include eco/source.mk eco/layout.mk
