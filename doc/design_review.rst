@@ -158,3 +158,72 @@ and the last column names the test or run that covers it.
        weight, descriptor and LAYERS writes are refused with ``apb_pslverr``
        unless the block is idle; CONTROL.RUN pauses between patches.
      - bench APB run while the array runs
+
+Functional ECO 1
+================
+
+Functional ECO 1 (release 1.2) changes the score of a window whose weights
+sum to zero (R7) to the unweighted mean of its kept results. The ECO is made
+on the routed release 1.1 layout. The findings below come from the review of
+its plan against the requirements, the specification and the pool RTL. The
+fixes are in the specification (section Output pool), the ECO's RTL patch and
+its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - After a reset, frame 16 arrives as three patches with scores 256, 512
+       and 768 (Q8.8), all weights 0 and WINDOW 1. The ring has not wrapped,
+       so nothing is cut, all three are kept (FRAMES 1) and the mean is 512. A
+       rule of "nothing kept when every held entry is in one frame" gives 0,
+       and a model and RTL built from it would agree, so the bench could not
+       see the fault.
+     - medium
+     - No kept entry is defined as FRAMES = 0, which needs a wrapped ring with
+       every held entry in the window's frame. The specification's step 2 is
+       corrected.
+     - bench run ``+test=zero_mean`` (cases ``zero_mean``: the window above
+       before the ring wraps, SCORE 512, FRAMES 1, ZERO set; ``zero_wrap``: a
+       FRAMES 0 window after more than 128 results, SCORE 0, ZERO set); the
+       model's self-checks
+   * - E2
+     - A zero-weight window skips the divider in release 1.1. Any design that
+       divides for it delays the next patch start by at least 16 cycles, and
+       the ``zero_weight`` case has five such windows. Cycles per patch stay
+       unchanged only because the throughput workload has no zero-weight
+       window.
+     - medium
+     - The added latency is stated in the specification, at most 151 cycles
+       for a window score and for a patch start. A zero-weight run reports its
+       own cycles per patch, apart from the workload's.
+     - bench run ``+test=workload`` (``bench_patch_cycles`` stays 5,177);
+       bench run ``+test=zero_cycles``, which reports
+       ``bench_zero_weight_patch_cycles`` (5,450) and fails above 65,536 /
+       COLUMNS
+   * - E3
+     - A one-pass design carries each score through two more stages and keeps
+       group and total sums of scores and counts, about 94 registers and 470
+       cells. That is over the ECO's cap of 200 added cells and puts new
+       clock load on a frozen clock tree.
+     - medium
+     - A second walk with unit weights through the same walk, accumulators
+       and divider, a few dozen cells and one flip-flop behind the divider's
+       existing clock gate.
+     - ``cells_added`` goal of the ECO's sign-off configuration; its
+       ``frozen`` check keeps the clock tree, one new sink aside
+   * - E4
+     - An ``except`` entry for filler or decap cells in the ``frozen`` check
+       matches no change, because the check skips physical-only cells, so the
+       check fails. Removing a start cell fails its placement rule.
+     - medium
+     - No filler entry. The ECO adds cells and rewires, and a start cell that
+       must go is named under ``except`` with its reason.
+     - ``frozen`` check of the ECO's sign-off configuration under the
+       release bars

@@ -164,7 +164,8 @@ scored, in order.
      - frame number of the last patch
    * - 47:32
      - SCORE
-     - saliency-weighted mean score of the window, signed Q8.8
+     - mean score of the kept results of the window, signed Q8.8: weighted by
+       saliency, or unweighted when ZERO is set, and 0 when FRAMES is 0
    * - 55:48
      - FRAMES
      - number of frames whose results were used
@@ -173,7 +174,7 @@ scored, in order.
      - the window was cut to the whole frames among the newest 128 results
    * - 57
      - ZERO
-     - the weights summed to zero, and SCORE is 0
+     - the saliency weights of the kept results summed to zero
    * - 63:58
      -
      - 0
@@ -306,7 +307,12 @@ Requests that meet
      - discarded through its ``patch_tlast``; DROPS counts one
    * - Window longer than the 128 held results
      - cut to the whole frames held; CUT set
-   * - Window whose weights sum to zero
+   * - Window whose kept results all have weight 0, FRAMES above 0
+     - SCORE is the unweighted mean of their scores, rounded half up, and ZERO
+       is set. The pool walks the results twice, so the word and the next patch
+       start come later (*oatmeal-VQA specification*, section Output pool)
+   * - Window that keeps no result (FRAMES 0): more than 128 results written
+       since the core reset, and the newest 128 all of the window's frame
      - SCORE 0, ZERO set
 
 Resets

@@ -477,17 +477,54 @@ set has been written, the pool forms the window score of that patch's frame
 2. Consecutive entries of one frame form a group. If the walk reached the
    oldest held entry with every entry in the window, and the ring has
    overwritten an entry since reset, the oldest group may be incomplete: it is
-   dropped and CUT is set, even if it was complete. If every held entry
-   belongs to one frame, nothing is kept.
+   dropped and CUT is set, even if it was complete. Nothing is kept
+   (FRAMES = 0) only when the ring has wrapped and every held entry belongs to
+   frame ``F``. Before the ring wraps nothing is cut, so the first frame after
+   a reset keeps its entries.
 3. ``num = sum(weight x score)`` and ``den = sum(weight)`` over the kept
-   entries. If ``den = 0``, the score is 0 and ZERO is set. Otherwise the score
-   is ``floor((2 num + den) / (2 den))``, the mean rounded half up. FRAMES
-   counts the kept groups, also when ZERO is set.
+   entries, and FRAMES counts the kept groups. With ``s = sum(score)`` over the
+   ``n`` kept entries, the score is:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Case
+        - SCORE
+        - ZERO
+      * - ``den > 0``
+        - ``floor((2 num + den) / (2 den))``, the weighted mean rounded half up
+        - 0
+      * - ``den = 0``, FRAMES > 0
+        - ``floor((2 s + n) / (2 n))``, the unweighted mean rounded half up
+        - 1
+      * - FRAMES = 0
+        - 0
+        - 1
+
+The unweighted mean comes from a second walk. When the first walk ends with
+``den = 0`` and FRAMES > 0, the pool reads the same entries again from the
+newest, through the same stages and accumulators, with every weight taken
+as 1. Every kept entry of such a window has weight 0, so the pool only sets the
+low bit of each weight it reads. The sums then hold ``s`` and ``n``, the
+grouping and cut come out as in the first walk, and the divider runs as for a
+weighted mean. The word is pushed with ZERO set.
 
 The score word goes into a four-entry FIFO and out on the score stream. The
 sequencer starts a patch only when no window is being formed and the FIFO has a
 free entry, so a held score stream stops the block between patches and nothing
 is lost. A result therefore never arrives during a walk.
+
+Release 1.1 sends 0 for every window with ``den = 0`` and goes from the sums
+straight to rounding. Against it, a window with ``den = 0`` and FRAMES > 0 is
+pushed ``23 + m`` cycles later, where ``m`` is the number of entries the walk
+checks, up to and including the one at which it stops. The second walk takes
+``m + 4`` cycles, because one read is issued per cycle and each passes two read
+stages and the entry stage before its check. The sums, the dividend, its
+magnitude and the 16 division steps then take 19 more. The worst case, a
+walk over all 128 held entries, adds 151 cycles. No patch starts while a
+window is being formed, so the next patch start comes at most 151 cycles later
+as well. Windows with ``den > 0`` or FRAMES = 0 keep
+their release 1.1 timing and scores.
 
 Clocks, resets and modes
 ========================
