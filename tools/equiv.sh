@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # tools/equiv.sh [NETLIST...] | tools/equiv.sh --broken | tools/equiv.sh --broken-clone
+# EQUIV_FILES names another file list (an ECO's patched copy) and EQUIV_WORK another work folder;
+# EQUIV_BROKEN_NETLIST and EQUIV_BROKEN_CELLS move the --broken gate to another netlist and instance prefix
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +10,8 @@ results=build/$design
 platform=${PLATFORM_DIR:-${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7}
 budget=${EQUIV_BUDGET_S:-1800}
 threads=${THREADS:-4}
-base=build/verify/equiv
+base=${EQUIV_WORK:-build/verify/equiv}
+file_list=${EQUIV_FILES:-rtl/files.f}
 
 fail() {
   echo "EQUIV FAIL: $*"
@@ -35,8 +38,18 @@ for library in "${libraries[@]}"; do
   [ -f "$library" ] || fail "missing $library"
 done
 
-mapfile -t sources < <(sed -e 's/#.*//' -e 's|//.*||' -e '/^\s*$/d' rtl/files.f)
-[ "${#sources[@]}" -gt 0 ] || fail "rtl/files.f lists no sources"
+[ -f "$file_list" ] || fail "missing $file_list"
+mapfile -t sources < <(sed -e 's/#.*//' -e 's|//.*||' -e '/^\s*$/d' "$file_list")
+[ "${#sources[@]}" -gt 0 ] || fail "$file_list lists no sources"
+
+# a list outside rtl/ names its files from its own root, as synthesis reads it
+list_root=$(dirname "$(dirname "$file_list")")
+if [ "$list_root" != "." ]; then
+  sources=("${sources[@]/#/$list_root/}")
+fi
+for source in "${sources[@]}"; do
+  [ -f "$source" ] || fail "missing $source, listed in $file_list"
+done
 
 # the last netlist of the layout flow: its own, else one written from its newest stitched database
 # files older than the synthesized netlist belong to an earlier run and are passed over
@@ -205,14 +218,16 @@ run_job() {
 
 # bad input: one AND gate of the APB bridge becomes an OR gate, which must not be proved
 if [ "${1:-}" = "--broken" ]; then
-  synthesized=$results/synth/$design.v
+  synthesized=${EQUIV_BROKEN_NETLIST:-$results/synth/$design.v}
+  cells=${EQUIV_BROKEN_CELLS:-u_apb.}
+  named=${EQUIV_BROKEN_CELLS:+the cells $EQUIV_BROKEN_CELLS*}
   broken=$base/${design}_broken.v
   mkdir -p "$base"
-  awk '
-    !done && /^[ \t]*AND2x2_ASAP7_75t_R \\u_apb\./ { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); print "changed: " $0 > "/dev/stderr"; done = 1 }
+  awk -v cells="$cells" '
+    !done && /^[ \t]*AND2x2_ASAP7_75t_R \\/ && index($2, "\\" cells) == 1 { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); print "changed: " $0 > "/dev/stderr"; done = 1 }
     { print }
     END { if (!done) exit 1 }
-  ' "$synthesized" > "$broken" || fail "no AND gate of the APB bridge in $synthesized"
+  ' "$synthesized" > "$broken" || fail "no AND gate of ${named:-the APB bridge} in $synthesized"
   if (prove "$broken"); then
     fail "the broken netlist was proved"
   fi
