@@ -112,3 +112,9 @@ max = 17.16
 figure = "bench_patch_cycles"
 min = 5177
 max = 5177
+
+# the zero-weight run's own cycles per patch, within the throughput target
+[[goal]]
+figure = "zero_weight_cycles_times_columns"
+value = "bench_zero_weight_patch_cycles * bench_columns"
+max = 65536

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # sim/reset_x.sh [NETLIST...]
+# RESET_SOURCES names the root of another copy of rtl/ and tb/ (an ECO's patched copy), whose RTL and bench are run
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 design=oatmeal_vqa
 work=${RESET_WORK:-build/verify/reset}
+root=${RESET_SOURCES:-.}
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 kit_models=(
   "$kit/asap7sc7p5t_AO_RVT_TT_201020.v"
@@ -14,7 +16,20 @@ kit_models=(
   "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   "$kit/empty.v"
 )
-bench=tb/reset/oatmeal_reset_tb.sv
+
+# paths of the copy, from the project's root
+from_root() {
+  if [ "$root" = . ]; then
+    echo "$1"
+  else
+    echo "$root/$1"
+  fi
+}
+bench=$(from_root tb/reset/oatmeal_reset_tb.sv)
+file_list=$(from_root rtl/files.f)
+sim_list=$(from_root rtl/sim_files.f)
+pool=$(from_root rtl/oatmeal_pool.sv)
+models=$(from_root rtl/model)
 netlists=("$@")
 if [ "${#netlists[@]}" -eq 0 ]; then
   netlists=(build/$design/synth/$design.v)
@@ -25,15 +40,35 @@ fail() {
   exit 1
 }
 
-for file in "${kit_models[@]}" rtl/files.f rtl/sim_files.f "$bench" "${netlists[@]}"; do
+for file in "${kit_models[@]}" "$file_list" "$sim_list" "$pool" "$bench" "${netlists[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 rm -rf "$work"
 mkdir -p "$work"
 
 rtl_sources() {
-  sed -e 's/#.*//' -e 's|//.*||' -e '/^\s*$/d' rtl/files.f
+  sed -e 's/#.*//' -e 's|//.*||' -e '/^\s*$/d' "$file_list" | from_root_each
 }
+
+from_root_each() {
+  local line
+  while IFS= read -r line; do
+    case "$line" in
+      -* | '$'* | /* | '') echo "$line" ;;
+      *) from_root "$line" ;;
+    esac
+  done
+}
+
+# the copy's simulation list names its files from its own root
+rtl_list=$sim_list
+if [ "$root" != . ]; then
+  rtl_list=$work/rtl.f
+  {
+    grep -v '^\s*-f\s*rtl/files.f\s*$' "$sim_list" | from_root_each
+    rtl_sources
+  } > "$rtl_list"
+fi
 
 run_bench() {
   local name=$1
@@ -50,7 +85,7 @@ run_bench() {
 }
 
 echo "== rtl"
-run_bench rtl -f rtl/sim_files.f "$bench" || fail "rtl"
+run_bench rtl -f "$rtl_list" "$bench" || fail "rtl"
 
 index=0
 for netlist in "${netlists[@]}"; do
@@ -63,9 +98,9 @@ for netlist in "${netlists[@]}"; do
       echo "-v $model"
     done
     echo "$work/$name.aliases.v"
-    echo "rtl/model/fakeram_256x64.sv"
-    echo "rtl/model/fakeram_256x128.sv"
-    echo "rtl/model/fakeram7_128x64.sv"
+    echo "$models/fakeram_256x64.sv"
+    echo "$models/fakeram_256x128.sv"
+    echo "$models/fakeram7_128x64.sv"
     echo "$netlist"
   } > "$work/$name.f"
   run_bench "$name" -f "$work/$name.f" "$bench" || fail "$netlist"
@@ -73,12 +108,12 @@ done
 
 # bad input: the score stream's valid loses its reset
 mkdir -p "$work/no_reset"
-sed '/^\s*score_tvalid <= 1.b0;$/d' rtl/oatmeal_pool.sv > "$work/no_reset/oatmeal_pool.sv"
-removed=$(diff rtl/oatmeal_pool.sv "$work/no_reset/oatmeal_pool.sv" | grep -c '^<' || true)
-[ "$removed" -eq 1 ] || fail "the reset of score_tvalid was not found once in rtl/oatmeal_pool.sv"
+sed '/^\s*score_tvalid <= 1.b0;$/d' "$pool" > "$work/no_reset/oatmeal_pool.sv"
+removed=$(diff "$pool" "$work/no_reset/oatmeal_pool.sv" | grep -c '^<' || true)
+[ "$removed" -eq 1 ] || fail "the reset of score_tvalid was not found once in $pool"
 {
-  grep -v '^\s*-f\s*rtl/files.f\s*$' rtl/sim_files.f
-  rtl_sources | sed "s|^rtl/oatmeal_pool.sv\$|$work/no_reset/oatmeal_pool.sv|"
+  grep -v '^\s*-f\s*rtl/files.f\s*$' "$sim_list" | from_root_each
+  rtl_sources | sed "s|^$pool\$|$work/no_reset/oatmeal_pool.sv|"
 } > "$work/no_reset.f"
 grep -q "^$work/no_reset/oatmeal_pool.sv\$" "$work/no_reset.f" || fail "the copy is not in the file list"
 echo "== rtl without the reset of score_tvalid"

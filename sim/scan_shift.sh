@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # sim/scan_shift.sh [NETLIST]
+# SCAN_RECORD names another stitching record (an ECO's); SCAN_FAULT_CHAIN and SCAN_FAULT_FLOP move the bad copy's cut
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 design=oatmeal_vqa
 results=build/$design
-record=$results/reports/scan_chains.txt
+record=${SCAN_RECORD:-$results/reports/scan_chains.txt}
+fault_chain=${SCAN_FAULT_CHAIN:-7}
 work=${SCAN_WORK:-build/verify/scan}
 chains=16
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
@@ -101,9 +103,9 @@ run_bench() {
 echo "== stitched netlist"
 run_bench stitched "$netlist" || fail "chains of $netlist"
 
-# bad input: the last flip-flop of chain 7 loses its scan input
-victim=$(awk '$1 == "chain" && $2 == 7 { print $NF }' "$record" | sed 's/\\//g')
-[ -n "$victim" ] || fail "no last flip-flop of chain 7 in $record"
+# bad input: the last flip-flop of chain 7, or the one named, loses its scan input
+victim=${SCAN_FAULT_FLOP:-$(awk -v chain="$fault_chain" '$1 == "chain" && $2 == chain { print $NF }' "$record" | sed 's/\\//g')}
+[ -n "$victim" ] || fail "no last flip-flop of chain $fault_chain in $record"
 instance="\\$victim" awk '
   $2 == ENVIRON["instance"] { inside = 1 }
   inside && sub(/\.SI\((\\[^ ]* |[^)\\]*)\)/, ".SI()") { cut++; inside = 0 }
@@ -114,9 +116,9 @@ echo "== broken copy: scan input of $victim cut"
 if run_bench broken "$work/broken.v"; then
   fail "the copy with a cut chain passed"
 fi
-grep '^chain 7: ' "$work/broken.log" | grep -vq 'bits seen' || fail "the broken run did not fail on chain 7"
-if grep -E '^chain [0-9]+: ' "$work/broken.log" | grep -v '^chain 7: ' | grep -vq 'bits seen'; then
-  fail "the cut in chain 7 was reported on another chain"
+grep "^chain $fault_chain: " "$work/broken.log" | grep -vq 'bits seen' || fail "the broken run did not fail on chain $fault_chain"
+if grep -E '^chain [0-9]+: ' "$work/broken.log" | grep -v "^chain $fault_chain: " | grep -vq 'bits seen'; then
+  fail "the cut in chain $fault_chain was reported on another chain"
 fi
 
 echo "SCAN SHIFT PASS: $chains chains, $total flip-flops, $netlist"
