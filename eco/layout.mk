@@ -54,3 +54,9 @@ eco-views: $(ECO_STAMPS)/eco.done
 	RESULTS_DIR=$(ECO_BUILD) sta -no_init -no_splash -exit flow/views_check.tcl > $(ECO_BUILD)/logs/views_check.log 2>&1; status=$$?; \
 	grep -E '^(views check|Error)' $(ECO_BUILD)/logs/views_check.log; \
 	[ $$status -eq 0 ] && grep -q '^views check: every view passed' $(ECO_BUILD)/logs/views_check.log
+
+# the ECO layout's picture, with the ECO's cells drawn apart
+.PHONY: eco-pictures
+eco-pictures: $(ECO_STAMPS)/eco.done
+	HIGHLIGHT='ECO 1 cells=u_pool.eco1_,u_pool.unit_walk' $(PYTHON_EXE) flow/picture.py $(ECO_BUILD)/6_final.def \
+	  doc/layout_eco1.png $(ECO_BUILD)/layout_eco1_clock.png

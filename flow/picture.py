@@ -23,6 +23,12 @@ UNITS = [
 ]
 OTHER = ("clock tree, buffers, top level", 0x9A9A9A)
 
+# cells named in HIGHLIGHT ("label=prefix,prefix"), such as an ECO's, are drawn as a class of their own
+highlight = os.environ.get("HIGHLIGHT", "")
+if highlight:
+    label, _, prefixes = highlight.partition("=")
+    UNITS.insert(0, (label, tuple(prefixes.split(",")), 0x00C8FF))
+
 PIN_GROUPS = [
     ("patch stream pins", re.compile(r"^patch_"), 0x1B5E20),
     ("score stream pins", re.compile(r"^score_"), 0xC62828),
@@ -140,7 +146,8 @@ for item in statements(text, "COMPONENTS", def_path):
     top.shapes(faint_layer).insert(box)
     for index, (label, prefixes, _) in enumerate(UNITS):
         if name.startswith(prefixes):
-            top.shapes(unit_layers[index]).insert(box)
+            # highlighted cells are drawn as squares of 2.5 um, since a single cell is too small to see
+            top.shapes(unit_layers[index]).insert(marker(box.center(), 2.5) if highlight and index == 0 else box)
             counts[label] += 1
             break
     else:
@@ -344,6 +351,8 @@ units_styles += [(unit_layers[index], colour, colour, label) for index, (label, 
 units_styles += [(other_layer, OTHER[1], OTHER[1], OTHER[0])]
 units_styles += [(macro_layer, 0xE0E0E0, 0x303030, "SRAM macro")]
 units_styles += [(pin_layers[index], colour, colour, label) for index, (label, _, colour) in enumerate(PIN_GROUPS)]
+if highlight:
+    units_styles.append(units_styles.pop(1))
 render(layout_png, units_styles)
 
 clock_styles = [
