@@ -17,6 +17,22 @@ the release commit is recorded in ``runs/release_1_1.rst``. To rebuild the
 views, run ``make final`` and then ``make views`` in a checkout of the same
 commit.
 
+Release 1.2 is release 1.1 with functional ECO 1, which changes the score of
+a window whose saliency weights sum to zero (*oatmeal-VQA specification*,
+section Output pool). The ECO adds 86 cells to the pool on the routed release
+1.1 layout and moves, removes and resizes none. Ports, pins and their order,
+outline, supply grid above M7 and the clock tree, one new sink aside, are
+unchanged, as sign-off's ``frozen`` check confirms against the release 1.1
+layout. The release 1.2 views come from the ECO layout: run ``make final``,
+``make eco`` and then ``make eco-views``, which writes them to
+``build/eco1/views/`` and checks them as ``make views`` does. The figures in
+these notes are release 1.1's. Outline, pins, supply and port timing hold for
+both releases, and release 1.2's cells and power differ by the ECO's cells
+(``runs/eco1/cells_added.csv``, ``runs/release_1_2.rst``). On the ECO layout the views check
+compared 1,986 port slacks with the project's constraints (largest difference
+0.001 ps), and the largest ``clk`` insertion is 424, 299 and 228 ps at SS,
+TT and FF, as in release 1.1.
+
 Outline
 =======
 

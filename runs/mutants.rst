@@ -79,3 +79,32 @@ shown to change no output.
        8 ``clk`` edges and requires ``patch_tready`` at 0 from the third. On
        the mutant, rebuilt by hand, it fails at the third edge, and the nine
        other runs pass on it.
+
+ECO 1
+-----
+
+On the patched copy of ECO 1 (``make eco-source``), sign-off's mutant check
+of ``signoff/oatmeal_vqa_eco1.toml`` caught or proved equivalent 27 of 30 and
+18 of 20, against the same bars. All 15, 18 and 25 and control 90 survive as
+above, because the ECO changes none of the logic they touch. Control 110 is
+drawn again in the pool's divider:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no bench run sees it
+     - Check added
+   * - control 110 (ECO 1)
+     - the ``MAGNITUDE`` arm never taken for the quotient register, which is
+       then not cleared before a division
+     - Each of the 16 ``DIVIDE`` steps shifts one bit into the 16-bit
+       quotient, so after the last step no bit of its earlier value is left,
+       and ``ROUND`` reads only what the steps wrote. This is the same change
+       as the earlier control 110 of the divider, which a property check had
+       shown to change no output. Sign-off's own proof gave no answer in its
+       time. Four random zero-weight runs of about 1,360 patches with 110
+       zero-weight windows, run on sign-off's mutant build in a scratch copy
+       and not among the project's checks, did not see it.
+     - none possible at the ports

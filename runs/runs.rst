@@ -166,3 +166,44 @@ given.
      - 0 (2 gcell edges one track over the adjusted capacity)
      - 0
      - 74,756 cells, 12,401 um2
+   * - e1
+     - ECO 1 development on r3's routed database: all eight weight bits gated,
+       cells at the mean of their pins, no repair; the ECO stage's own timing
+       (``release_1_2.rst``)
+     - ECO routed
+     - -218.3
+     - not read
+     - +13.5 (FF, both modes)
+     - 0
+     - 0
+     - 74,820 cells
+   * - e2
+     - e1 with cells placed near their loads and sized for them
+     - ECO routed
+     - -94.5
+     - not read
+     - not read
+     - 0
+     - 0
+     - 74,820 cells
+   * - e3
+     - the weight's low bit alone, tap buffers, data gates beside their
+       registers, repairs limited to the ECO; the layout of r5
+     - ECO routed
+     - +5.0 (release 1.1's own ends; the ECO's worst +7.4)
+     - 0
+     - +13.5 (FF, both modes)
+     - 0
+     - 0
+     - 74,842 cells
+   * - r5
+     - e3 at ``1fcc7e0``: whole sign-off of ``oatmeal_vqa_eco1`` with
+       ``--record``, every ECO project check and the views
+       (``release_1_2.rst``)
+     - ECO final
+     - +7.9 (sign-off)
+     - 0
+     - +12.9 (sign-off, FF, both modes)
+     - 0 (incremental global route)
+     - 0
+     - 74,842 cells, 12,410 um2

@@ -59,3 +59,16 @@ Other tables
   the workload and the 3 mW added to it.
 * ``signoff.csv``: the sign-off command's main figures, which a later run
   without ``--record`` compares within 2%.
+
+ECO 1 tables
+------------
+
+``eco1/`` holds the same tables for the ECO 1 layout, written by ``make
+eco-project-checks`` from ``build/eco1/`` and the ECO's sign-off output (run
+r5, ``release_1_2.rst``): clone list, drain stage slacks, clock reports in
+both modes at both corners, clock tree, power groups and SRAM power. Beside
+them, ``eco1/cells_added.csv`` lists the 86 cells that the ECO stage added,
+with final master, place and the stage that added them (``make
+eco-cell-record`` copies it from the list that ``flow/eco1_final.tcl``
+writes). ``signoff.csv`` holds the ECO configuration's figures under the name
+``oatmeal_vqa_eco1``, written by r5 with ``--record``.

@@ -12,23 +12,56 @@ macros, a core clock of 1.485 GHz and an APB clock of 200 MHz.
 
 ## Status
 
-Release 1.1 is commit `37cd430`. It recovers area and power at release 1.0's
-function, outline, pins and constraints. On a clean checkout of it, `make
-final` and then `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS**
-under the release bars (run r4: 29 checks passed, five had nothing to judge,
-and the record check compared 18 figures with `runs/signoff.csv`), every one
-of the project's own checks passed, and `make views` built and checked every
-hand-off view (58 minutes with eight threads, and 12 for the views). The layout is byte-identical to
-that of run r3 (commit `f3f13cf`), whose whole sign-off with `--record` wrote
-`runs/signoff.csv` and the other tables in `runs/`, and from which the
-figures below come. The record is `runs/release_1_1.rst`.
+Release 1.2 is release 1.1 (commit `37cd430`) with functional ECO 1: a window
+whose saliency weights sum to zero and that keeps results now scores the
+unweighted mean of their scores, with ZERO set, where release 1.1 sent 0
+(*oatmeal-VQA specification*, section Output pool). The change was made as an
+ECO on release 1.1's routed database, not as a new implementation. `rtl/` and
+`tb/` stay at release 1.1, and so do the base flow, constraints and synthesis
+script, so `make final` rebuilds release 1.1's layout byte for byte. The RTL,
+model, bench and test-case changes are patches in `eco/`, applied to a copy in
+`build/eco1/src/`, and the ECO stage (`make eco`) adds 86 cells to the routed
+database and reroutes 142 nets, moving, removing and resizing no start cell.
+The ECO has its own sign-off configuration, `signoff/oatmeal_vqa_eco1.toml`,
+with the same locked limits, a `[frozen]` table against release 1.1's layout
+and its own goals.
+
+The ECO layout passed the whole sign-off of its configuration in run r5
+(`make signoff-eco SIGNOFF_FLAGS=--record`, **SIGNOFF PASS**, 29 checks
+passed, `frozen` among them, five with nothing to judge), every project check
+on the ECO layout passed (`make eco-project-checks`), and `make eco-views`
+built and checked every hand-off view. The release run on a clean checkout of
+the release commit, under the release bars for both configurations, is
+recorded in `runs/release_1_2.rst`, with the figures of r5 and the ECO's
+tables in `runs/eco1/`. The picture below is the ECO layout with its cells
+drawn as squares (`doc/layout_eco1.png`); `doc/layout.png` is release 1.1's.
+
+![ECO 1 layout](doc/layout_eco1.png)
 
 | Release | Commit | Verdict | Setup / hold (ps) | Power, all / logic and clock (mW) | Placed cells | Record |
 |---|---|---|---|---|---|---|
 | 1.0 | `2109acf` | SIGNOFF PASS, release bars | +14.3 / +11.7 | 69.2 / 19.12 | 85,573 | `runs/release_1_0.rst` |
 | 1.1 | `37cd430` | SIGNOFF PASS, release bars | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
+| 1.2 | see `runs/release_1_2.rst` | SIGNOFF PASS (r5, record) | +7.9 / +12.9 | 67.1 / 16.99 | 74,842 | `runs/release_1_2.rst` |
 
-Release 1.0 stays buildable from its commit.
+Releases 1.0 and 1.1 stay buildable from their commits, and release 1.1 is
+the ECO's start.
+
+Targets of ECO 1, measured in run r5 against release 1.1's run r3:
+
+| Figure | Release 1.1 | Target | Release 1.2 | Source |
+|---|---|---|---|---|
+| sign-off, ECO configuration | (none) | SIGNOFF PASS under the release bars, `frozen` passed | SIGNOFF PASS with `--record` (r5); release bars: `runs/release_1_2.rst` | `signoff/oatmeal_vqa_eco1.toml` |
+| sign-off, base configuration | SIGNOFF PASS, release bars | unchanged on the rebuilt base | layout byte-identical to r3's; release bars: `runs/release_1_2.rst` | `signoff/oatmeal_vqa.toml` |
+| start cells moved | (none) | 0 | 0, none removed or resized | `frozen` |
+| cells added | (none) | at most 200, each listed by kind | 86 | `runs/eco1/cells_added.csv` |
+| nets rerouted | (none) | at most 2% of the signal nets (1,626) | 142 | `frozen` |
+| clock tree buffers | 923 on `clk` | unchanged | 923, one sink more | `frozen`, `runs/eco1/clock_tree.csv` |
+| worst setup / hold at sign-off | +7.9 / +12.2 ps | not negative | +7.9 / +12.9 ps | sign-off |
+| drain stage spread | 31.4 ps | within 70 ps | 31.4 ps | `runs/eco1/stage_slack.csv` |
+| logic and clock power, zero-free workload, TT | 16.99 mW | within 1% | 16.99 mW | sign-off, `runs/eco1/power_groups.csv` |
+| cycles per patch | 5,177 | unchanged; zero-weight run within 8,192 | 5,177; zero-weight run 5,450 | bench `+test=workload`, `+test=zero_cycles` |
+| coverage, mutants on the patched copy | 99.2% / 98.4%; 27 of 30, 19 of 20 | the same bars, survivors answered | 99.2% / 98.4%; 27 of 30, 18 of 20 | sign-off, `runs/mutants.rst` |
 
 Targets of release 1.1, each measured by the project's scripts in run r3:
 
@@ -45,6 +78,13 @@ Targets of release 1.1, each measured by the project's scripts in run r3:
 Setup slack was spent for power: the threshold stage moved 11,982 cells to a
 higher threshold voltage wherever both modes kept a 5 ps margin at both
 corners, which took the worst setup slack at SS from +14.3 to +7.9 ps.
+
+The specification's targets below were measured on release 1.1 in r3.
+Release 1.2 meets each of them too: r5 gave the same timing, power, IR drop,
+SLVT share, drain stage balance and port skew, with 67,620 cells synthesized
+from the patched copy (a reference for equivalence only, since the ECO layout
+is not built from it) and 74,842 placed, and one `clk` chain of 1,122 that now
+holds the unit-walk flip-flop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,6 +106,16 @@ corners, which took the worst setup slack at SS from +14.3 to +7.9 ps.
 | Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, r3 |
 
 ## Closed and open
+
+Closed on the release 1.2 layout (ECO 1, run r5): sign-off of its own
+configuration with every check that the base has, `frozen` against release
+1.1's routed layout and the ECO's goals; the patched bench with the new runs
+(`+test=zero_mean` and `+test=zero_cycles`), coverage and mutants on the
+patched copy; and the project's checks on the ECO layout (drain stage
+balance, clone record, clock reports, design and scan check, SLVT share,
+chains traced and shifted, four-state reset, equivalence of the ECO's
+netlists with the patched RTL, power groups), each with its planted fault.
+Every target of ECO 1 is met.
 
 Closed on the release 1.1 layout: function (bench, coverage, mutants, gate
 simulation), logic (equivalence and RTL checks of sign-off, structure,
@@ -90,6 +140,14 @@ Open:
   router or flat chip timing has used the hand-off views.
 
 Known weaknesses, none of which fails a check:
+
+- ECO 1 raised the clock skew at the registers from 23.1 to 30.4 ps: the
+  unit-walk flip-flop stands 28 um from its leaf clock buffer, beside the
+  weight register whose multiplier path it shares (`runs/release_1_2.rst`).
+- On the patched copy, control mutant 110 (the quotient not cleared before a
+  division) survives; the 16 division steps overwrite every bit of it, so it
+  changes no output (`runs/mutants.rst`). The control mutants stand at 18 of
+  20 against release 1.1's 19 of 20.
 
 - Four mutants survive sign-off's own mutant check, which passes both bars.
   They are answered in `runs/mutants.rst`: two are caught by the project's
@@ -118,7 +176,8 @@ scan bypass became a kept and-or cell, because synthesis had built it with a
 redundant term that kept `rst_n` connected to the reset tree. In `709d53b`,
 for a reason from the cell record of release 1.0, the reserved bits of the
 layer descriptors and of the score word lost their registers, which had been
-held at 0 by 503 tie cells. The block has one level, so flat timing across a
+held at 0 by 503 tie cells. `rtl/` is now locked at release 1.1's files, and
+ECO 1 changes the pool only through `eco/rtl.patch`. The block has one level, so flat timing across a
 hierarchy does not arise.
 
 ## Documents
@@ -131,6 +190,9 @@ hierarchy does not arise.
   something, and the tables of the release layout (`runs/tables.rst`), among
   them the clone list (`runs/clones.csv`) and the drain stage slacks
   (`runs/stage_slack.csv`).
+- `eco/`: the patches of ECO 1 (RTL, model, bench), its make includes and its
+  design description; `runs/release_1_2.rst` records it, and `runs/eco1/`
+  holds the tables of the ECO layout.
 - `tools/README.rst`: which program runs each step, and their versions.
 
 ## Building
@@ -145,9 +207,12 @@ The test command is `make ci`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL |
-| `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/oatmeal_vqa.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
+| `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; then ECO 1: the patched copy and its bench, the ECO stage, early sign-off of the ECO layout, its route gate, design check, chains, planted faults and equivalence with the patched RTL |
+| `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` (release 1.1's layout) |
+| `make eco` | ECO 1 on the routed release 1.1 database, to merged GDS in `build/eco1/` (`make eco-source` and `make eco-synth` build the patched copy and its reference netlist) |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff run` of `signoff/oatmeal_vqa.toml` and of `signoff/oatmeal_vqa_eco1.toml`, one after the other, and the project's own checks on both layouts; `SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
+| `make eco-views` | the hand-off views of release 1.2, from the ECO layout, each checked as `make views` checks release 1.1's |
+| `make eco-pictures` | `doc/layout_eco1.png` from the ECO layout |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, standalone SDCs of both modes per corner, each checked |
 | `make views-faults` | the views check seen failing on standalone constraints with one port delay moved |
 | `make pictures` | `doc/layout.png` and `doc/layout_clock.png` from the final layout |
