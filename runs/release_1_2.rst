@@ -9,8 +9,80 @@ specification*, section Output pool). The change was made as an ECO on release
 release 1.1 has them, and ``make final`` rebuilds release 1.1's layout, on
 which the ECO stage adds 86 cells and reroutes 142 nets.
 
-The release run on a clean checkout of the release commit, under the release
-bars for both configurations, is run r6 and is recorded below once made.
+Release 1.2 is commit ``21f81ea``. Run r6, on a clean checkout of it with
+eight threads, ran ``make final`` (5 minutes 19 seconds), then ``make
+eco-source eco-synth eco`` (2 minutes 15 seconds), then ``make signoff
+SIGNOFF_FLAGS=--release`` (99 minutes 25 seconds), which ran the sign-off of
+both configurations one after the other and then the project's own checks on
+both layouts, and ended with exit status 0. Both verdicts were SIGNOFF PASS
+under the release bars:
+
+- ``signoff/oatmeal_vqa.toml``: 29 checks passed and five had nothing to judge
+  (frozen, antenna, rebuilt, levels, faults). The record check compared 18
+  figures with release 1.1's rows of ``runs/signoff.csv`` and passed.
+- ``signoff/oatmeal_vqa_eco1.toml``: 30 checks passed, ``frozen`` among them,
+  and four had nothing to judge (antenna, rebuilt, levels, faults). The record
+  check compared 21 figures with the rows that r5 wrote and passed.
+
+``make final`` rebuilt release 1.1's routed database byte for byte. Its files
+have the same SHA-256 as in runs r3 and r4:
+
+- ``5_5_threshold.odb``, the ECO's start:
+  ``535f9a01c57d93ba87486682b8ac69d5d90089e3a285c65e175b0912bca5e3a3``
+- ``6_final.def``, the ``frozen`` start:
+  ``2c2a121aecd2f33a5aaae5b193c857ca31bf64e73bf742db5b262ae6895abfb6``
+- ``6_final.v``:
+  ``58e255f4cc80da08bba5ab0fa45110bbf1da61e02184c9389cc704808d37db90``
+
+The ECO layout equals r5's:
+
+- ``build/eco1/6_final.def``:
+  ``86f76c922e39f5983693a42cf560e2cf74ea016479e00a9aee474a930ea800ee``
+- ``build/eco1/6_final.v``:
+  ``5918171d82fc42fd7d5136dc77c0e677b6e803d1b0c8c884bc6f48bd1e2fd074``
+
+Every project check passed on both layouts. Every table that they wrote in
+``runs/`` and ``runs/eco1/`` equals the committed one, except the source
+folder named in the first line of the base's ``sram_power.csv``.
+
+In the same checkout, ``make eco-views`` built and checked every view of the
+ECO layout in 10 minutes 42 seconds (``views check: every view passed``; 1,986
+port slacks compared, largest difference 0.001 ps). Its first attempt ran
+beside ``make signoff`` and stopped at once. Both make calls rewrote the same
+content stamp of the base build, and the content stamps are not safe for two
+make calls at once in one build folder. The views were therefore run again
+alone, during the base sign-off.
+
+A CI dry run of ``.ci/run`` from a fresh clone of ``6a3c30e`` (``21f81ea``
+with a tools record added) with an empty home folder passed 21 of 21 steps in
+27 minutes 20 seconds with eight threads, beside r6. The nine ECO steps took
+8 minutes of that (patched copy 19 s, ECO bench 32 s, ECO stage 74 s, early
+sign-off of the ECO layout 239 s, route gate 16 s, design check 2 s, chains
+6 s, planted faults 1 s, equivalence 92 s). Nothing was moved or dropped.
+
+Lines from the sign-off report of r6, base configuration::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  slack        36 of 36 items passed, 1080 s
+  PASS  drc          3 of 3 items passed, 2677 s
+  PASS  mutants      2 of 2 items passed, 2752 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS oatmeal_vqa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ECO configuration::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       11 of 11 items passed, 234 s
+  PASS  slack        36 of 36 items passed, 353 s
+  PASS  bench        16 of 16 items passed, 1138 s
+  PASS  coverage     3 of 3 items passed, 1476 s
+  PASS  equiv        6 of 6 items passed, 1876 s
+  PASS  drc          3 of 3 items passed, 2504 s
+  PASS  mutants      2 of 2 items passed, 2662 s
+  PASS  goals        14 of 14 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS oatmeal_vqa_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Run r5 built the ECO layout in the development checkout at ``1fcc7e0`` (the
 patched copy, its synthesis and the ECO stage, on release 1.1's routed
@@ -67,17 +139,17 @@ Targets
    * - Figure
      - Release 1.1 (r3)
      - Target
-     - Release 1.2 (r5)
+     - Release 1.2 (r5, r6)
      - Source
    * - sign-off, ECO configuration
      - (none)
      - SIGNOFF PASS under the release bars, ``frozen`` passed
-     - SIGNOFF PASS with ``--record`` (r5); release bars: r6
+     - SIGNOFF PASS under the release bars (r6), 30 checks passed, ``frozen`` among them
      - ``signoff/oatmeal_vqa_eco1.toml``
    * - sign-off, base configuration
      - SIGNOFF PASS, release bars
      - unchanged on the rebuilt base
-     - layout byte-identical to r3's; release bars: r6
+     - SIGNOFF PASS under the release bars (r6) on a layout byte-identical to r3's
      - ``signoff/oatmeal_vqa.toml``
    * - start cells moved
      - (none)
@@ -317,3 +389,5 @@ Open
   (``runs/mutants.rst``).
 - The equivalence of the ECO's routed netlist rests, as release 1.1's does,
   on 16 reset rounds of both clocks.
+- Two make calls at once in one build folder can collide on a content stamp
+  (r6's first ``make eco-views``).

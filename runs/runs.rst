@@ -207,3 +207,15 @@ given.
      - 0 (incremental global route)
      - 0
      - 74,842 cells, 12,410 um2
+   * - r6
+     - release 1.2, clean checkout of ``21f81ea``: ``make final`` (release
+       1.1's layout byte for byte), the ECO stage, both sign-off
+       configurations under the release bars, every project check on both
+       layouts and the ECO's views (``release_1_2.rst``)
+     - ECO final
+     - +7.9 (sign-off)
+     - 0
+     - +12.9 (sign-off, FF, both modes)
+     - 0 (incremental global route)
+     - 0
+     - 74,842 cells, 12,410 um2

@@ -26,14 +26,16 @@ The ECO has its own sign-off configuration, `signoff/oatmeal_vqa_eco1.toml`,
 with the same locked limits, a `[frozen]` table against release 1.1's layout
 and its own goals.
 
-The ECO layout passed the whole sign-off of its configuration in run r5
-(`make signoff-eco SIGNOFF_FLAGS=--record`, **SIGNOFF PASS**, 29 checks
-passed, `frozen` among them, five with nothing to judge), every project check
-on the ECO layout passed (`make eco-project-checks`), and `make eco-views`
-built and checked every hand-off view. The release run on a clean checkout of
-the release commit, under the release bars for both configurations, is
-recorded in `runs/release_1_2.rst`, with the figures of r5 and the ECO's
-tables in `runs/eco1/`. The picture below is the ECO layout with its cells
+Release 1.2 is commit `21f81ea`. On a clean checkout of it, run r6 ran
+`make final`, the ECO stage and `make signoff SIGNOFF_FLAGS=--release`, which
+gave **SIGNOFF PASS** under the release bars for both configurations (base: 29
+checks passed, record 18 of 18; ECO: 30 checks passed, `frozen` among them,
+record 21 of 21), and every project check passed on both layouts; `make
+eco-views` then built and checked every hand-off view of the ECO layout. The
+base layout was rebuilt byte for byte (the hashes are in the record). The
+figures below come from run r5, which wrote the ECO's record with `--record`
+on the same layout, and the ECO's tables are in `runs/eco1/`. The record is
+`runs/release_1_2.rst`. The picture below is the ECO layout with its cells
 drawn as squares (`doc/layout_eco1.png`); `doc/layout.png` is release 1.1's.
 
 ![ECO 1 layout](doc/layout_eco1.png)
@@ -42,17 +44,17 @@ drawn as squares (`doc/layout_eco1.png`); `doc/layout.png` is release 1.1's.
 |---|---|---|---|---|---|---|
 | 1.0 | `2109acf` | SIGNOFF PASS, release bars | +14.3 / +11.7 | 69.2 / 19.12 | 85,573 | `runs/release_1_0.rst` |
 | 1.1 | `37cd430` | SIGNOFF PASS, release bars | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
-| 1.2 | see `runs/release_1_2.rst` | SIGNOFF PASS (r5, record) | +7.9 / +12.9 | 67.1 / 16.99 | 74,842 | `runs/release_1_2.rst` |
+| 1.2 | `21f81ea` | SIGNOFF PASS, release bars, both configurations | +7.9 / +12.9 | 67.1 / 16.99 | 74,842 | `runs/release_1_2.rst` |
 
 Releases 1.0 and 1.1 stay buildable from their commits, and release 1.1 is
 the ECO's start.
 
-Targets of ECO 1, measured in run r5 against release 1.1's run r3:
+Targets of ECO 1, measured in runs r5 and r6 against release 1.1's run r3:
 
 | Figure | Release 1.1 | Target | Release 1.2 | Source |
 |---|---|---|---|---|
-| sign-off, ECO configuration | (none) | SIGNOFF PASS under the release bars, `frozen` passed | SIGNOFF PASS with `--record` (r5); release bars: `runs/release_1_2.rst` | `signoff/oatmeal_vqa_eco1.toml` |
-| sign-off, base configuration | SIGNOFF PASS, release bars | unchanged on the rebuilt base | layout byte-identical to r3's; release bars: `runs/release_1_2.rst` | `signoff/oatmeal_vqa.toml` |
+| sign-off, ECO configuration | (none) | SIGNOFF PASS under the release bars, `frozen` passed | SIGNOFF PASS under the release bars (r6), `frozen` passed | `signoff/oatmeal_vqa_eco1.toml` |
+| sign-off, base configuration | SIGNOFF PASS, release bars | unchanged on the rebuilt base | SIGNOFF PASS under the release bars (r6), layout byte-identical to r3's | `signoff/oatmeal_vqa.toml` |
 | start cells moved | (none) | 0 | 0, none removed or resized | `frozen` |
 | cells added | (none) | at most 200, each listed by kind | 86 | `runs/eco1/cells_added.csv` |
 | nets rerouted | (none) | at most 2% of the signal nets (1,626) | 142 | `frozen` |
@@ -107,7 +109,7 @@ holds the unit-walk flip-flop.
 
 ## Closed and open
 
-Closed on the release 1.2 layout (ECO 1, run r5): sign-off of its own
+Closed on the release 1.2 layout (ECO 1, runs r5 and r6): sign-off of its own
 configuration with every check that the base has, `frozen` against release
 1.1's routed layout and the ECO's goals; the patched bench with the new runs
 (`+test=zero_mean` and `+test=zero_cycles`), coverage and mutants on the
@@ -144,6 +146,9 @@ Known weaknesses, none of which fails a check:
 - ECO 1 raised the clock skew at the registers from 23.1 to 30.4 ps: the
   unit-walk flip-flop stands 28 um from its leaf clock buffer, beside the
   weight register whose multiplier path it shares (`runs/release_1_2.rst`).
+- Two make calls at once in one build folder can collide on a content stamp:
+  r6's first `make eco-views`, started beside `make signoff`, stopped at once
+  and passed when run again alone.
 - On the patched copy, control mutant 110 (the quotient not cleared before a
   division) survives; the 16 division steps overwrite every bit of it, so it
   changes no output (`runs/mutants.rst`). The control mutants stand at 18 of
