@@ -68,7 +68,9 @@
       "+test=apb_reset +seed=4",
       "+test=both_reset +seed=5",
       "+test=reset_sweep +seed=6",
-      "+test=scan_reset +seed=7"
+      "+test=scan_reset +seed=7",
+      "+test=zero_mean +seed=8",
+      "+test=zero_cycles"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,6 +110,21 @@ Counts have 8 digits. Unused descriptors and unused weight words are 0.
    * - ``reset_traffic``
      - 20 patches of one frame each, WINDOW 1, every score independent of the
        earlier ones
+   * - ``zero_mean``
+     - windows whose weights sum to zero, on a one-layer network that sets each
+       score and weight from the top-left pixels: the first frame after a reset,
+       single entries, rounding ties on both sides of 0 and both ends of the
+       score range with WINDOW 1; zero-weight windows before and after weighted
+       ones with WINDOW 3; frame numbers wrapping through 0 with WINDOW 2
+   * - ``zero_wrap``
+     - the same network with WINDOW 255: 128 zero-weight results of the highest
+       score, cut windows once the ring wraps, a weighted frame among them, and
+       a frame of 128 patches that leaves no kept entry; then WINDOW 1 and 3
+       with mixed windows
+   * - ``zero_reference``
+     - 124 zero-weight results of that network, then the reference network with
+       the saliency weight's scale at 0 on six patches in frames of one, WINDOW
+       255, so every window walks a nearly full ring
 """
 
 

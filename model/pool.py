@@ -69,9 +69,14 @@ class Pool:
 
         frames = sum(1 for age, entry in enumerate(kept)
                      if age == 0 or entry[0] != kept[age - 1][0])
+        if not kept:
+            return pack_score(frame, 0, frames, cut, True)
         numerator = sum(score * weight for _, _, score, weight in kept)
         denominator = sum(weight for _, _, _, weight in kept)
         if denominator == 0:
-            return pack_score(frame, 0, frames, cut, True)
+            # weights that sum to zero give the plain mean of the kept scores, still flagged
+            count = len(kept)
+            total = sum(score for _, _, score, _ in kept)
+            return pack_score(frame, (2 * total + count) // (2 * count), frames, cut, True)
         mean = (2 * numerator + denominator) // (2 * denominator)
         return pack_score(frame, mean, frames, cut, False)

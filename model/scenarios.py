@@ -398,6 +398,111 @@ def reset_traffic():
     return [Phase(layers, 1, frames_of(7000, [[patch] for patch in patch_list]))]
 
 
+def mean_network(weight_base, param_base):
+    """one queue layer that sets score and weight from the top-left 4x4 block"""
+    descriptor = queue_descriptor(to_pool=1, weight_base=weight_base, param_base=param_base)
+    # score 64 x (elements 0 to 6) + (elements 7 to 14), weight the luma of element 15
+    rows = [[64] * 7 + [1] * 8 + [0], [0] * 15 + [1]]
+    return [LayerSpec(descriptor, rows, [0, 128], [1, 1], [0, 0])]
+
+
+def operands_for(total, count):
+    quotient, remainder = divmod(total, count)
+    operands = [quotient + (1 if index < remainder else 0) for index in range(count)]
+    assert all(-128 <= value <= 127 for value in operands)
+    return operands
+
+
+def mean_frames(source, layers, first_frame, groups):
+    """beats of consecutive frames, each a list of (score, weight) of the mean network"""
+    network = Network.from_layers(layers)
+    patch_groups = []
+    for group in groups:
+        patch_list = []
+        for score, weight in group:
+            coarse = (score + 32) // 64
+            operands = operands_for(coarse, 7) + operands_for(score - 64 * coarse, 8)
+            operands.append(weight - 128)
+            patch = with_block(source, [value + 128 for value in operands])
+            assert network.score(patch) == (score, weight), (score, weight)
+            patch_list.append(patch)
+        patch_groups.append(patch_list)
+    return frames_of(first_frame, patch_groups)
+
+
+def unweighted(*scores):
+    return [(score, 0) for score in scores]
+
+
+def zero_mean():
+    source = Source(reference.SEED * 1000 + 10)
+    layers = mean_network(200, 400)
+
+    # one frame a window, the first of them right after a reset
+    single = [unweighted(256, 512, 768), unweighted(-1), unweighted(32767), unweighted(-32768),
+              unweighted(3, 4), unweighted(-3, -4), unweighted(0, 1), unweighted(0, -1),
+              unweighted(-1, -2), unweighted(-1, -1, 0), unweighted(-1, 0, 0), unweighted(1, 0, 0),
+              unweighted(1, 1, 0), unweighted(-301, -300), unweighted(-257, -256, -256, -256),
+              unweighted(-5, 6, -7, 8, -9), unweighted(32767, 32766), unweighted(-32768, -32767),
+              unweighted(*[32767, -32768] * 4), [(1000, 0), (-1000, 2)],
+              [(500, 0), (700, 0), (-90, 1)]]
+
+    # zero-weight windows before and after weighted ones
+    mixed = [[(1000, 10)], unweighted(-500), unweighted(300, 301), unweighted(-20),
+             [(50, 1), (60, 0)], unweighted(7), unweighted(8), unweighted(-9, -10),
+             [(-2000, 255)], unweighted(-2001, 4000), unweighted(12), unweighted(-11, 3, 5)]
+
+    # frame numbers wrapping through 0
+    across = [unweighted(-100, 101), unweighted(-300), unweighted(77, 78), unweighted(-1, -1)]
+
+    frame = 16
+    phases = [Phase(layers, 1, mean_frames(source, layers, frame, single))]
+    frame += len(single)
+    phases.append(Phase(layers, 3, mean_frames(source, layers, frame, mixed)))
+    phases.append(Phase(layers, 2, mean_frames(source, layers, 0xFFFFFFFE, across)))
+    return phases
+
+
+def zero_wrap():
+    source = Source(reference.SEED * 1000 + 11)
+    layers = mean_network(600, 800)
+
+    # the ring filled with the highest score, then overwritten a few entries at a time, so
+    # every window from there on is cut to whole frames
+    fill = [unweighted(32767) * 16 for _ in range(8)]
+    cut = [unweighted(-32768), unweighted(-32768, -32768, -32768), unweighted(-1, 1),
+           unweighted(*[100] * 5), unweighted(32767), unweighted(20000, -20000, 5),
+           [(12345, 7), (-222, 0)], unweighted(321), unweighted(-4321, 99)]
+    # one frame of 128 patches: nothing is kept once it has overwritten the whole ring
+    whole = [[(source.between(-32768, 32767), 0) for _ in range(128)]]
+    groups = fill + cut + whole
+    frame = 100
+    phases = [Phase(layers, 255, mean_frames(source, layers, frame, groups))]
+    frame += len(groups)
+
+    phases.append(Phase(layers, 1, mean_frames(source, layers, frame, [unweighted(-7, -8)])))
+    frame += 1
+    after = [unweighted(9), [(40, 3)], unweighted(1000), unweighted(-1000, 999), unweighted(2)]
+    phases.append(Phase(layers, 3, mean_frames(source, layers, frame, after)))
+    return phases
+
+
+def zero_reference():
+    source = Source(reference.SEED * 1000 + 12)
+    filler = mean_network(880, 1000)
+    fill = [unweighted(source.between(-32768, 32767)) for _ in range(124)]
+
+    # the reference network with the saliency weight's scale at 0
+    layers = reference.layers()
+    last = layers[-1]
+    layers[-1] = LayerSpec(last.descriptor, last.weights, last.biases, [last.scales[0], 0],
+                           last.shifts)
+    kinds = ["texture", "edge", "bright", "gradient", "blobs", "dark"]
+    patch_list = [natural(source, kind) for kind in kinds]
+    return [Phase(filler, 1, mean_frames(source, filler, 9000, fill)),
+            Phase(layers, 255, frames_of(9000 + len(fill), [[patch] for patch in patch_list]))]
+
+
 SCENARIOS = {
     "workload": workload,
     "stalls": stalls,
@@ -408,4 +513,7 @@ SCENARIOS = {
     "malformed": malformed,
     "reprogram": reprogram,
     "reset_traffic": reset_traffic,
+    "zero_mean": zero_mean,
+    "zero_wrap": zero_wrap,
+    "zero_reference": zero_reference,
 }

@@ -219,7 +219,7 @@ def window_rules():
     word = unpack_score(pool_with([(5, 0, 0, 3, 1), (5, 1, 1, 4, 1)], 0).scores[0])
     assert word["score"] == 4
     word = unpack_score(pool_with([(4, 0, 1, 100, 3), (5, 0, 1, -7, 0)], 1).scores[1])
-    assert word == {"frame": 5, "score": 0, "frames": 1, "cut": 0, "zero": 1}, word
+    assert word == {"frame": 5, "score": -7, "frames": 1, "cut": 0, "zero": 1}, word
     word = unpack_score(pool_with([(4, 0, 1, 100, 3), (5, 0, 1, -7, 0)], 2).scores[1])
     assert word["score"] == 100 and word["frames"] == 2 and not word["zero"]
     word = unpack_score(pool_with([(0xFFFFFFFF, 0, 1, 10, 1), (0, 0, 1, 20, 1)], 2).scores[1])
@@ -239,7 +239,78 @@ def window_rules():
     assert word["frames"] == 127 and not word["cut"]
     entries = [(7, index, int(index == 129), 1, 1) for index in range(130)]
     word = unpack_score(pool_with(entries, 1).scores[-1])
-    assert word["frames"] == 0 and word["cut"] and word["zero"]
+    assert word["frames"] == 0 and word["cut"] and word["zero"] and word["score"] == 0, word
+
+
+def zero_weight_word(scores):
+    entries = [(9, index, int(index == len(scores) - 1), score, 0)
+               for index, score in enumerate(scores)]
+    return unpack_score(pool_with(entries, 1).scores[-1])
+
+
+@check
+def zero_weight_means():
+    # the first frame after a reset: nothing is cut before the ring wraps
+    entries = [(16, 0, 0, 256, 0), (16, 1, 0, 512, 0), (16, 2, 1, 768, 0)]
+    word = unpack_score(pool_with(entries, 1).scores[0])
+    assert word == {"frame": 16, "score": 512, "frames": 1, "cut": 0, "zero": 1}, word
+
+    # rounded half up on both sides of 0
+    known = [([5], 5), ([-5], -5), ([3, 4], 4), ([-3, -4], -3), ([0, 1], 1), ([0, -1], 0),
+             ([-1, -2], -1), ([-1, -1, 0], -1), ([-1, 0, 0], 0), ([1, 0, 0], 0), ([1, 1, 0], 1),
+             ([-301, -300], -300), ([32767, 32766], 32767), ([-32768, -32767], -32767),
+             ([32767, -32768] * 4, 0), ([-32768] * 3, -32768)]
+    for scores, mean in known:
+        word = zero_weight_word(scores)
+        assert word["score"] == mean and word["zero"] and word["frames"] == 1, (scores, word)
+    source = Source(4)
+    for _ in range(300):
+        scores = [source.between(-32768, 32767) for _ in range(source.between(1, 9))]
+        exact = floor(Fraction(sum(scores), len(scores)) + Fraction(1, 2))
+        assert zero_weight_word(scores)["score"] == exact, scores
+
+    # a weighted entry anywhere in the window keeps the weighted mean
+    word = unpack_score(pool_with([(8, 0, 0, 1000, 0), (8, 1, 1, -1000, 2)], 1).scores[0])
+    assert word == {"frame": 8, "score": -1000, "frames": 1, "cut": 0, "zero": 0}, word
+
+    # the widest sums: 128 entries before the wrap, then cut windows
+    entries = [(frame, 0, 1, 32767, 0) for frame in range(128)]
+    word = unpack_score(pool_with(entries, 255).scores[-1])
+    assert word == {"frame": 127, "score": 32767, "frames": 128, "cut": 0, "zero": 1}, word
+    entries = [(frame, 0, 1, -32768, 0) for frame in range(128)]
+    assert unpack_score(pool_with(entries, 255).scores[-1])["score"] == -32768
+    entries = [(frame, 0, 1, frame, 0) for frame in range(130)]
+    word = unpack_score(pool_with(entries, 255).scores[-1])
+    assert word == {"frame": 129, "score": 66, "frames": 127, "cut": 1, "zero": 1}, word
+
+    # nothing kept: the ring has wrapped and every held entry is in frame F
+    whole = [(4, index, int(index == 127), -index, 0) for index in range(128)]
+    word = unpack_score(pool_with([(3, 0, 1, 500, 0)] + whole, 255).scores[-1])
+    assert word == {"frame": 4, "score": 0, "frames": 0, "cut": 1, "zero": 1}, word
+    word = unpack_score(pool_with(whole, 255).scores[-1])
+    assert word == {"frame": 4, "score": -63, "frames": 1, "cut": 0, "zero": 1}, word
+
+    # with every weight 1 the weighted mean is the plain one, so a zero-weight window must give
+    # the word of the same entries at weight 1, with ZERO set
+    source = Source(5)
+    for _ in range(20):
+        window = source.between(1, 40)
+        entries = []
+        frame = source.below(1 << 32)
+        while len(entries) < 200:
+            size = source.between(1, 6)
+            for index in range(size):
+                weight = 0 if source.below(3) else source.between(0, 255)
+                score = source.between(-32768, 32767)
+                entries.append((frame, index, int(index == size - 1), score, weight))
+            frame = (frame + 1) & 0xFFFFFFFF
+        weighted = pool_with(entries, window).scores
+        unit = pool_with([entry[:4] + (1,) for entry in entries], window).scores
+        for word, reference_word in zip(map(unpack_score, weighted), map(unpack_score, unit)):
+            assert (word["frame"], word["frames"], word["cut"]) == (
+                reference_word["frame"], reference_word["frames"], reference_word["cut"])
+            if word["zero"]:
+                assert word["score"] == (reference_word["score"] if word["frames"] else 0), word
 
 
 def outcome(name):
@@ -285,6 +356,30 @@ def scenario_coverage():
     phases, pool, summaries, words = outcome("zero_weight")
     assert any(word["zero"] for word in words) and not all(word["zero"] for word in words)
     assert any(entry >> 56 == 255 for entry in pool.results)
+    assert any(word["zero"] and word["score"] != 0 for word in words)
+
+    phases, pool, summaries, words = outcome("zero_mean")
+    assert words[0] == {"frame": 16, "score": 512, "frames": 1, "cut": 0, "zero": 1}, words[0]
+    means = [word["score"] for word in words if word["zero"]]
+    assert {32767, -32768, 4, -3, 1, 0, -1, -300}.issubset(means), sorted(means)
+    assert any(word["zero"] and word["frames"] > 1 for word in words)
+    assert any(not word["zero"] for word in words[:-summaries[-1].scores])
+    assert any(word["frame"] == 0 and word["frames"] == 2 for word in words)
+
+    phases, pool, summaries, words = outcome("zero_wrap")
+    assert len(pool.results) > 128
+    assert words[7] == {"frame": 107, "score": 32767, "frames": 8, "cut": 0, "zero": 1}, words[7]
+    assert all(entry >> 40 & 0xFFFF == 32767 for entry in pool.results[:128])
+    assert any(word["frames"] == 0 and word["cut"] and word["zero"] for word in words)
+    assert any(word["frames"] > 0 and word["cut"] and word["zero"] for word in words)
+    assert any(word["cut"] and not word["zero"] for word in words)
+    assert any(word["frames"] == 1 and word["zero"] and not word["cut"]
+               for word in words[-summaries[-1].scores - 1:])
+
+    phases, pool, summaries, words = outcome("zero_reference")
+    last = words[-summaries[-1].scores:]
+    assert all(word["zero"] and word["frames"] >= 125 for word in last), last
+    assert phases[-1].layers[:-1] == reference.layers()[:-1]
 
     phases, pool, summaries, words = outcome("malformed")
     assert summaries[0].drops == 5 and summaries[0].packets == 8, summaries

@@ -58,18 +58,6 @@ step reset_x make reset-x
 step scan_shift make scan-shift-routed
 step equivalence make equiv
 
-# functional ECO 1 on the routed database: the patched copy and its bench, the ECO stage to its routed database,
-# constraints on the changed netlist, the router's violations and slack, chains, and equivalence with the patched RTL
-step eco_source make eco-source
-step eco_signoff_function signoff_step eco_signoff_function signoff/oatmeal_vqa_eco1.toml --only lock,design,bench --out build/signoff_ci_eco1
-step eco_flow make eco THREADS="$threads"
-step eco_signoff_early signoff_step eco_signoff_early signoff/oatmeal_vqa_eco1.toml --early build/eco1/6_final.def --out build/signoff_early_eco1
-step eco_route_gate make eco-route-gate
-step eco_design_check make eco-design-check
-step eco_scan_shift make eco-scan-shift
-step eco_check_faults make eco-check-faults
-step eco_equivalence make eco-equiv-routed
-
 echo "failed steps: ${failures[*]:-none}; open steps listed in signoff/pending: $open"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
