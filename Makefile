@@ -18,11 +18,11 @@ SHELL = /bin/bash
 LIST_ROOT = $(patsubst %/,%,$(dir $(FILE_LIST)))/..
 RTL_FILES = $(addprefix $(LIST_ROOT)/,$(shell sed -e 's/\#.*//' -e 's|//.*||' $(FILE_LIST)))
 SDC_FILES = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
-COMMON = flow/settings.tcl tools/tools.mk
+COMMON = flow/settings.tcl tools/tools.mk tools/layout_options.tcl
 
 SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/grid.tcl
-PLACE_SCRIPTS = flow/global_place.tcl flow/scan.tcl flow/repair.tcl flow/clone.tcl flow/broadcast.tcl signoff/oatmeal_vqa.toml
+PLACE_SCRIPTS = flow/global_place.tcl flow/spares.tcl flow/spare_rules.tcl flow/scan.tcl flow/repair.tcl flow/clone.tcl flow/broadcast.tcl signoff/oatmeal_vqa.toml
 CTS_SCRIPTS = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/drain_balance.tcl flow/eco_shift.tcl flow/threshold.tcl
 FINAL_SCRIPTS = flow/fill.tcl flow/final.tcl flow/merge_gds.py signoff/oatmeal_vqa.toml
@@ -36,11 +36,19 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
-# content stamps: a .sum file is rewritten only when the inputs of its stage change
+# content stamps: a .sum file is rewritten only when the inputs of its stage change; each make call writes its own
+# temporary file and renames it, so that two calls at once never take each other's file
 define content_sum
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo "$(PARAMETERS)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(1); echo "$(PARAMETERS)"; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+endef
+
+# one stage at a time in a build folder: a make call that would start a stage while another call runs one stops
+define locked
+	flock -n -E 75 $(STAMPS)/flow.lock bash -o pipefail -c '$(1) > $(2) 2>&1'; status=$$?; \
+	if [ $$status -eq 75 ]; then echo "$(3): another make call is running a stage in $(BUILD), so this call stops"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then tail -30 $(2); exit 1; fi
 endef
 
 $(STAMPS)/synth.sum: FORCE
@@ -59,7 +67,7 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	mkdir -p $(BUILD)/synth
-	$(SYNTH) $(BUILD)/synth $(FILE_LIST) $(THREADS) $(PARAMETERS) > $(BUILD)/synth/log.txt 2>&1 || { tail -20 $(BUILD)/synth/log.txt; exit 1; }
+	@$(call locked,$(SYNTH) $(BUILD)/synth $(FILE_LIST) $(THREADS) $(PARAMETERS),$(BUILD)/synth/log.txt,synthesis)
 	cat $(BUILD)/synth/cells_by_unit.txt
 	touch $@
 
@@ -73,8 +81,9 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 
 $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	$(call run_stage,3_1_global_place,flow/global_place.tcl)
-	$(call run_stage,3_2_repair,flow/repair.tcl)
-	$(call run_stage,3_3_clone,flow/clone.tcl)
+	$(call run_stage,3_2_spares,flow/spares.tcl)
+	$(call run_stage,3_3_repair,flow/repair.tcl)
+	$(call run_stage,3_4_clone,flow/clone.tcl)
 	touch $@
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
@@ -93,13 +102,13 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	$(call run_stage,6_1_fill,flow/fill.tcl)
 	$(call run_stage,6_2_final,flow/final.tcl)
-	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_3_gds.log 2>&1
+	@$(call locked,$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds,$(BUILD)/logs/6_3_gds.log,GDS merge)
 	touch $@
 
 define run_stage
 	@mkdir -p $(BUILD)/logs
 	@echo "stage $(1)"
-	@$(PNR) $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+	@$(call locked,$(PNR) $(2),$(BUILD)/logs/$(1).log,stage $(1))
 endef
 
 clean-flow:
@@ -115,7 +124,7 @@ SPEF ?=
 .PHONY: clone-record stage-slack clock-report design-check route-gate check-faults
 
 clone-record: $(STAMPS)/place.done
-	DATABASE=$(BUILD)/3_3_clone.odb $(PNR) scripts/clone_record.tcl
+	DATABASE=$(BUILD)/3_4_clone.odb $(PNR) scripts/clone_record.tcl
 
 stage-slack: $(STAMPS)/route.done
 	DATABASE=$(ROUTED) SPEF=$(SPEF) $(PNR) scripts/stage_slack.tcl
@@ -152,20 +161,20 @@ check-faults: $(STAMPS)/route.done
 	$(call fault_database,$(BUILD)/2_1_floorplan.odb,floorplan_edits)
 	$(call fault_database,$(ROUTED),layout_edits)
 	$(call fault_database,$(ROUTED),slvt_edits)
-	$(call fault_database,$(BUILD)/3_2_repair.odb,no_broadcast)
+	$(call fault_database,$(BUILD)/3_3_repair.odb,no_broadcast)
 	$(call fault_database,$(ROUTED),route_edits)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/floorplan_edits.odb $(PNR) scripts/design_check.tcl,design_floorplan,^outline.*FAIL ^utilization.*FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/layout_edits.odb $(PNR) scripts/design_check.tcl,design_layout,^notch.*FAIL ^keep-outs.*FAIL ^orientation.*FAIL ^pins.*FAIL mixes.clocks ends.on unbalanced ^routing.*FAIL)
 	$(call expect_failure,SETTINGS=$(FAULTS)/settings.tcl DATABASE=$(ROUTED) $(PNR) scripts/design_check.tcl,design_settings,^settings.*FAIL ^layer-settings.*FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/slvt_edits.odb $(PNR) scripts/slvt_share.tcl,slvt_share,slvt.share:.FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/no_broadcast.odb OUTPUT=$(FAULT_BUILD)/clones.csv $(PNR) scripts/clone_record.tcl,clone_record,no.broadcast.register)
-	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb SDC=$(FAULTS)/stage_false_path.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_no_path,stage.4:.no.timed.path)
-	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb SDC=$(FAULTS)/stage_uncertainty.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_spread,^stage.spread stage.slack:.FAIL)
+	$(call expect_failure,DATABASE=$(BUILD)/3_4_clone.odb SDC=$(FAULTS)/stage_false_path.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_no_path,stage.4:.no.timed.path)
+	$(call expect_failure,DATABASE=$(BUILD)/3_4_clone.odb SDC=$(FAULTS)/stage_uncertainty.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_spread,^stage.spread stage.slack:.FAIL)
 	$(call expect_failure,DATABASE=$(BUILD)/4_1_cts.odb SDC=$(FAULTS)/clock_slew_limit.sdc CORNER=slow $(PNR) scripts/clock_report.tcl,clock_slew,limit.5.0.ps.FAIL)
-	$(call expect_failure,DATABASE=$(BUILD)/3_2_repair.odb CORNER=slow $(PNR) scripts/clock_report.tcl,clock_no_tree,has.no.clock.tree)
+	$(call expect_failure,DATABASE=$(BUILD)/3_3_repair.odb CORNER=slow $(PNR) scripts/clock_report.tcl,clock_no_tree,has.no.clock.tree)
 	$(call expect_failure,RESULTS_DIR=$(FAULT_BUILD) OUTPUT=$(FAULT_BUILD)/cells.csv $(PNR) scripts/cell_origin.tcl,cell_origin_stages,no.*2_1_floorplan.odb cell.origin:.FAIL)
 	$(call expect_failure,RESULTS_DIR=$(FAULT_BUILD) NETLIST=rtl/oatmeal_counter.sv OUTPUT=$(FAULT_BUILD)/cells.csv $(PNR) scripts/cell_origin.tcl,cell_origin_netlist,not.understood)
-	$(call expect_failure,DATABASE=$(BUILD)/3_3_clone.odb CORNER=slow OUTPUT=$(FAULT_BUILD)/clock_tree.csv $(PNR) scripts/clock_tree.tcl,clock_tree_none,has.no.clock.tree)
+	$(call expect_failure,DATABASE=$(BUILD)/3_4_clone.odb CORNER=slow OUTPUT=$(FAULT_BUILD)/clock_tree.csv $(PNR) scripts/clock_tree.tcl,clock_tree_none,has.no.clock.tree)
 	$(call expect_failure,DATABASE=$(BUILD)/4_1_cts.odb SPEF_DIR=$(FAULT_BUILD) OUTPUT=$(FAULT_BUILD)/clock_tree.csv $(PNR) scripts/clock_tree.tcl,clock_tree_spef,no.parasitics)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/route_edits.odb DRC_REPORT=$(FAULTS)/route_drc.rpt SDC=$(FAULTS)/route_slack.sdc PENDING=/dev/null $(PNR) scripts/route_gate.tcl,route_gate,drc.*FAIL unrouted.*FAIL macros.*FAIL supply.*FAIL setup_.*FAIL hold_.*FAIL)
 	$(call expect_failure,SIGNOFF_OUT=$(FAULT_BUILD)/none DATABASE=$(ROUTED) OUTPUT=$(FAULT_BUILD)/power_groups.csv $(PNR) scripts/power_groups.tcl,power_groups_missing,no.*power/instances.tsv power.groups:.FAIL)
@@ -226,7 +235,23 @@ signoff-base: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # each check runs even when another fails
-project-checks: final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv cell-origin final-clock-tree power-groups
+project-checks: spare-check final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv cell-origin final-clock-tree power-groups
+
+# spare cells: every planned spare in place and connected as its kind requires, with the reach, pool and unit records
+.PHONY: spare-check spare-faults
+SPARE_PLAN = $(BUILD)/reports/3_2_spares.csv
+
+spare-check: $(STAMPS)/final.done
+	DATABASE=$(FINAL_DB) NETLIST=$(BUILD)/6_final.v PLAN=$(SPARE_PLAN) $(PNR) scripts/spare_check.tcl
+
+# the spare check seen failing on a spare moved three sites, a spare gate whose output has a load and a spare removed
+SPARE_FAULT = OUTPUT_CELLS=$(FAULT_BUILD)/spare_cells.csv OUTPUT_REACH=$(FAULT_BUILD)/spare_reach.csv PLAN=$(SPARE_PLAN)
+spare-faults: $(STAMPS)/final.done
+	@mkdir -p $(FAULT_BUILD)
+	$(call fault_database,$(FINAL_DB),spare_edits)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/spare_edits_moved.odb NETLIST=$(FAULT_BUILD)/spare_edits_moved.v $(SPARE_FAULT) $(PNR) scripts/spare_check.tcl,spare_moved,spare1_nand2_0:.placed.at spare.check:.FAIL)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/spare_edits_loaded.odb NETLIST=$(FAULT_BUILD)/spare_edits_loaded.v $(SPARE_FAULT) $(PNR) scripts/spare_check.tcl,spare_loaded,spare2_and2_0:.output.Y.is.not.open spare2_and2_0:.output.Y.reaches.other.pins spare.check:.FAIL)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/spare_edits_removed.odb NETLIST=$(FAULT_BUILD)/spare_edits_removed.v $(SPARE_FAULT) $(PNR) scripts/spare_check.tcl,spare_removed,spare3_xnor2_0:.not.in.the.database spare3_xnor2_0:.not.in.the.netlist spare.check:.FAIL)
 
 final-stage-slack: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl

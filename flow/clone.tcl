@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/broadcast.tcl
 source flow/scan.tcl
-load_stage 3_2_repair
+load_stage 3_3_repair
 estimate_parasitics -placement
 
 # loads spread wider than this get a register of their own, and half as wide where the register's paths are short of slack
@@ -66,7 +66,7 @@ proc connect_cluster {driver net loads x y} {
 
 # clusters from placed locations and slack, all taken before the first edit
 set plans {}
-set out [open $reports/3_3_clone.txt w]
+set out [open $reports/3_4_clone.txt w]
 foreach register [broadcast_registers] {
   set name [$register getName]
   lassign [fanout_tree $register] loads tree
@@ -232,11 +232,11 @@ improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-set out [open $reports/3_3_clone.txt a]
+set out [open $reports/3_4_clone.txt a]
 foreach register [concat [broadcast_registers] [lmap pair $cloned {lindex $pair 0}]] {
   lassign [fanout_tree $register] loads
   puts $out [format "%-56s loads %4d slack %7s" [$register getName] [llength $loads] [register_slack $register]]
 }
 close $out
-report_stage 3_3_clone
-save_stage 3_3_clone 1
+report_stage 3_4_clone
+save_stage 3_4_clone 1

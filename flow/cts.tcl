@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/scan.tcl
-load_stage 3_3_clone
+load_stage 3_4_clone
 
 # each sram clock gate drives its macro's clock pin alone, and at x2 that pin read 150 to 215 ps of slew at the slow
 # corner: the gate is made the strongest of its kind and stands beside the pin
@@ -41,6 +41,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 
+spare_flops_touch 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 
@@ -50,6 +51,7 @@ foreach item $held {
 }
 
 order_scan_chains_by_clock
+spare_flops_touch 1
 
 # port budgets follow the tree, so the constraints are read again behind it
 set ::clock_tree_built 1

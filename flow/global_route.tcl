@@ -8,7 +8,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congesti
 # slew and load again on the routed wires, because the placement estimate missed long rebuffered nets and the scan enable tree
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_repair_options
 repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose

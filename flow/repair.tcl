@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 3_1_global_place
+load_stage 3_2_spares
 
 estimate_parasitics -placement
 repair_design -case_ports
@@ -9,6 +9,6 @@ improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage 3_2_repair
-report_ir 3_2_repair
-save_stage 3_2_repair 1
+report_stage 3_3_repair
+report_ir 3_3_repair
+save_stage 3_3_repair 1

@@ -4,6 +4,7 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
 set func_sdc constraints/oatmeal_vqa.func.sdc
+source tools/layout_options.tcl
 set shift_sdc constraints/oatmeal_vqa.shift.sdc
 
 # libraries
@@ -150,9 +151,21 @@ proc load_stage {stage {sdc ""}} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# spare flip-flops keep dont_touch, which holds every repair, resize and swap off them, except while the clock
+# tree builder, the chain restitch and hold repair connect them; the spare check proves place and master after
+proc spare_flops_touch {touch} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch $touch
+    }
+  }
+}
+
 proc repair_hold {margin} {
   unset_dont_use $::hold_cells
+  spare_flops_touch 0
   repair_timing -hold -hold_margin $margin
+  spare_flops_touch 1
   set_dont_use $::hold_cells
 }
 

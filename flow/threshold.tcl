@@ -229,6 +229,29 @@ proc clock_neighbours {path} {
   return $found
 }
 
+# swapped cells in the fan-in cone of an end, and those that load the cone's nets: a swap there changes the slews
+# along the worst path without lying on it or on its nets
+proc cone_cells {endpoint} {
+  set found {}
+  foreach cell [get_fanin -to $endpoint -flat -only_cells -levels 12] {
+    if {[get_full_name $cell] eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[changed [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set name [[$load getInst] getName]
+        if {[changed $name]} {
+          lappend found $name
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # share of a swapped cell's delay that a swap back wins, and the setup time or clock to output of a flip-flop
 set recovery_share 0.35
 set flop_recovery 3.0
@@ -313,6 +336,9 @@ proc cells_to_restore {} {
         incr failing -1
         dict set ::far_ends [get_full_name $endpoint] [format "setup %.2f ps under its limit in %s" $deficit $scene]
         continue
+      }
+      if {![llength $others]} {
+        set others [cone_cells $endpoint]
       }
       if {![llength $others]} {
         error "threshold: setup end [get_full_name $endpoint] misses by [format %.1f $deficit] ps in $scene with no swapped cell near it"
@@ -405,7 +431,15 @@ foreach spare $pass_slacks {
       swap $name $original
       dict set plans $name [list $original $original 0]
     }
-    lassign [cells_to_restore] failing names
+    # ends that an earlier pass's swaps still hold under their limit step those cells back too
+    for {set round 1} {$round <= $rounds_per_pass} {incr round} {
+      lassign [cells_to_restore] failing names
+      if {!$failing || ![llength $names]} break
+      foreach name $names {
+        step_back $name
+      }
+      incr steps [llength $names]
+    }
     if {$failing} {
       error "threshold: $failing ends still miss after the swaps at $spare ps of spare slack were taken back"
     }

@@ -72,8 +72,9 @@ set stages {
   2_4_taps flow/taps.tcl
   2_5_grid flow/grid.tcl
   3_1_global_place flow/global_place.tcl
-  3_2_repair flow/repair.tcl
-  3_3_clone flow/clone.tcl
+  3_2_spares flow/spares.tcl
+  3_3_repair flow/repair.tcl
+  3_4_clone flow/clone.tcl
   4_1_cts flow/cts.tcl
   4_2_shift_hold flow/shift_hold.tcl
   5_1_global_route flow/global_route.tcl
@@ -94,6 +95,7 @@ set kinds {
   "port buffer"
   "timing repair"
   "tie cell"
+  "spare cell"
   "scan stitching"
   "other"
   "synthesized"
@@ -220,6 +222,9 @@ foreach {stage flow_script} $stages {
 
 proc kind_of {stage name master type} {
   global modes runs_timing ports clones
+  if {[regexp {^spare\d+_} $name]} {
+    return "spare cell"
+  }
   if {[string match CORE_TIE* $type] || [string match TIE* $master]} {
     return "tie cell"
   }
@@ -351,15 +356,20 @@ set difference [expr {$placed - [dict size $synthesized]}]
 # the flow frees the delay cells only inside hold repair, which may also resize a port buffer or a rebuffer into one
 set figures [dict create placed_cells $placed placed_standard_cells 0 synthesized_cells [dict size $synthesized] hold_buffers 0 \
   hold_buffers_scan_only 0 delay_cells 0 delay_cells_placed_by_other_repair 0 delay_cells_resized_by_hold_repair 0 \
-  flip_flops 0 constant_flip_flops 0]
+  flip_flops 0 constant_flip_flops 0 spare_cells 0 spare_flip_flops 0 placed_standard_cells_without_spares 0]
 set delay_outside {}
 set constant_flops {}
 dict for {name item} $final {
   lassign $item master type scan constant
+  set kind [expr {[dict exists $origin $name] ? [dict get $origin $name] : "synthesized"}]
   if {![physical $type] && $type ne "BLOCK"} {
     dict incr figures placed_standard_cells
+    if {$kind eq "spare cell"} {
+      dict incr figures spare_cells
+    } else {
+      dict incr figures placed_standard_cells_without_spares
+    }
   }
-  set kind [expr {[dict exists $origin $name] ? [dict get $origin $name] : "synthesized"}]
   if {[string match "hold repair*" $kind]} {
     dict incr figures hold_buffers
     dict incr figures hold_buffers_scan_only $scan
@@ -375,7 +385,10 @@ dict for {name item} $final {
   }
   if {[string match SDF* $master]} {
     dict incr figures flip_flops
-    if {$constant} {
+    # a spare flip-flop's data input is tied until a later change uses it
+    if {$kind eq "spare cell"} {
+      dict incr figures spare_flip_flops
+    } elseif {$constant} {
       dict incr figures constant_flip_flops
       lappend constant_flops $name
     }

@@ -49,14 +49,16 @@ step model make -f model/model.mk model-test
 step formal_counter make formal-counter
 step inside_check make inside-check
 step signoff_function signoff_step signoff_function signoff/oatmeal_vqa.toml --only lock,design,bench,mutants --out build/signoff_ci
-step flow make route THREADS="$threads"
-step signoff_early signoff_step signoff_early signoff/oatmeal_vqa.toml --early build/oatmeal_vqa/3_3_clone.def --out build/signoff_early
+step flow make final THREADS="$threads"
+step signoff_early signoff_step signoff_early signoff/oatmeal_vqa.toml --early build/oatmeal_vqa/3_4_clone.def --out build/signoff_early
 step design_check make design-check
 step route_gate make route-gate
 step check_faults make check-faults
 step reset_x make reset-x
 step scan_shift make scan-shift-routed
 step equivalence make equiv
+step spare_check make spare-check
+step spare_faults make spare-faults
 
 echo "failed steps: ${failures[*]:-none}; open steps listed in signoff/pending: $open"
 echo "$passed passed, $failed failed"

@@ -35,6 +35,18 @@ what = "constant_output"
 names = ["score_tdata[58]", "score_tdata[59]", "score_tdata[60]", "score_tdata[61]", "score_tdata[62]", "score_tdata[63]"]
 reason = "bits 63 to 58 of the score word are reserved and always 0 by the score word format, so they have no register"
 
+# the zero-weight run's own cycles per patch, within the throughput target (specification, section Output pool)
+[[goal]]
+figure = "zero_weight_cycles_times_columns"
+value = "bench_zero_weight_patch_cycles * bench_columns"
+max = 65536
+
+# logic and clock power on the workload at TT, spare cells included
+[[goal]]
+figure = "logic_clock_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.2
+
 # bumps 50 um apart for each rail, checkered between the rails, each on the nearest m9 strap of its net
 [power]
 mode = "func"
