@@ -286,10 +286,10 @@ views-faults:
 	VIEWS=$(BUILD)/views FAULT_VIEWS=$(FAULT_BUILD)/views tclsh $(FAULTS)/views_port_delay.tcl
 	$(call expect_failure,VIEWS=$(FAULT_BUILD)/views sta -no_init -no_splash -exit flow/views_check.tcl,views_port_delay,ports-func-SS:.FAIL.*patch_tready)
 
-# the committed pictures in doc/, drawn from the final layout
+# the committed pictures in doc/, drawn from the final layout with the spare cells apart
 .PHONY: pictures
 pictures: $(STAMPS)/final.done
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/6_final.def doc/layout.png doc/layout_clock.png
+	HIGHLIGHT='spare cells=spare' $(PYTHON_EXE) flow/picture.py $(BUILD)/6_final.def doc/layout.png doc/layout_clock.png
 
 .PHONY: views
 views: $(STAMPS)/final.done

@@ -15,22 +15,3 @@ oatmeal_vqa,setup_slack_ns,0.007862
 oatmeal_vqa,synth_cells,66774
 oatmeal_vqa,timed_endpoints,70920
 oatmeal_vqa,wire_length_um,483977
-oatmeal_vqa_eco1,bench_columns,8
-oatmeal_vqa_eco1,bench_patch_cycles,5177
-oatmeal_vqa_eco1,bench_zero_weight_patch_cycles,5450
-oatmeal_vqa_eco1,cell_area_um2,12409.7
-oatmeal_vqa_eco1,core_area_um2,49642
-oatmeal_vqa_eco1,die_area_um2,51592.2
-oatmeal_vqa_eco1,excepted_endpoints,368
-oatmeal_vqa_eco1,exceptions,17
-oatmeal_vqa_eco1,hold_slack_ns,0.012948
-oatmeal_vqa_eco1,logic_clock_power_mw,16.9861
-oatmeal_vqa_eco1,max_delays_ns,15.6734
-oatmeal_vqa_eco1,patch_cycles_times_columns,41416
-oatmeal_vqa_eco1,period_ns,0.6734
-oatmeal_vqa_eco1,power_mw,67.0529
-oatmeal_vqa_eco1,setup_slack_ns,0.007862
-oatmeal_vqa_eco1,synth_cells,67620
-oatmeal_vqa_eco1,timed_endpoints,70924
-oatmeal_vqa_eco1,wire_length_um,484857
-oatmeal_vqa_eco1,zero_weight_cycles_times_columns,43600
