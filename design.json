@@ -59,18 +59,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=2",
-      "+test=held",
-      "+test=requant",
-      "+test=apb",
-      "+test=core_reset +seed=3",
-      "+test=apb_reset +seed=4",
-      "+test=both_reset +seed=5",
-      "+test=reset_sweep +seed=6",
-      "+test=scan_reset +seed=7",
-      "+test=zero_mean +seed=8",
-      "+test=zero_cycles"
+      "+test=workload +cases=tests/cases",
+      "+test=stalls +seed=2 +cases=tests/cases",
+      "+test=held +cases=tests/cases",
+      "+test=requant +cases=tests/cases",
+      "+test=apb +cases=tests/cases",
+      "+test=core_reset +seed=3 +cases=tests/cases",
+      "+test=apb_reset +seed=4 +cases=tests/cases",
+      "+test=both_reset +seed=5 +cases=tests/cases",
+      "+test=reset_sweep +seed=6 +cases=tests/cases",
+      "+test=scan_reset +seed=7 +cases=tests/cases",
+      "+test=zero_mean +seed=8 +cases=tests/cases",
+      "+test=zero_cycles +cases=tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

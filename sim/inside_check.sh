@@ -65,7 +65,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 status=0
-timeout 600 "$folder/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 +test=workload +ring_case=$scenario \
+timeout 600 "$folder/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 +test=workload +cases=tests/cases +ring_case=$scenario \
   > "$folder/run.log" 2>&1 || status=$?
 grep -E '^(RING|ENABLE) CHECK|BENCH (PASS|FAIL)' "$folder/run.log" | head -8
 if [ $status -ne 0 ] || grep -qE '^(RING|ENABLE) CHECK FAIL' "$folder/run.log" || ! grep -q '^RING CHECK PASS' "$folder/run.log" \
