@@ -227,3 +227,83 @@ its sign-off configuration.
        must go is named under ``except`` with its reason.
      - ``frozen`` check of the ECO's sign-off configuration under the
        release bars
+
+Release 1.3
+===========
+
+Release 1.3 folds ECO 1 into the RTL and lays the block out again with spare
+cells, so that a later change can be made in metal alone. The plan for it was
+reviewed before filing by a reviewer who had no part in it. The reviewer was
+given the requirements, the specification, release 1.2's record, the flow
+scripts and sign-off's help, and worked cases by reading. The fixes are in the
+specification (section Spare cells), the flow and the spare check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The spare flip-flops must exist before the clock tree is built. The
+       tree builder moves each sink's clock pin onto its leaf net, the chain
+       restitch reconnects every scan input, hold repair buffers scan inputs,
+       and supply connection skips ``dont_touch`` cells. The layout tool
+       refuses each of these on a ``dont_touch`` instance, so spares kept
+       ``dont_touch`` throughout stop the flow at the clock tree.
+     - high
+     - Supplies are connected at insertion and the spares are placed with
+       fixed status. The spare flip-flops lose ``dont_touch`` only while the
+       tree builder, the restitch and hold repair run. The spare check proves
+       place and master at the end.
+     - the flow through GDS with spares; spare check and its planted faults
+       of a spare moved and a spare removed
+   * - P2
+     - With the SRAM channels kept free of clusters, a hold buffer at the
+       north end of an 11.1 um northwest channel is 70 to 88 um from a legal
+       cluster site. The pool's phase and count registers stood in the lower
+       weight channel, more than 25 um from the strip below the banks. The
+       target of every placed cell within 25 um of a spare cannot be met.
+     - high
+     - Only the halos and the hold-buffer band along each SRAM pin edge are
+       kept out. The pool's clusters may stand in a channel. Reach is measured
+       over the logic cells outside the SRAM channels.
+     - reach figures of the spare check in release run r8
+   * - P3
+     - ECO 1's 4 AND3, 3 AND4, 1 NOR3 and its AND2x4, rebuilt from the mix,
+       come to about 66 gates, among them 10 NOR2, 8 AO21 and 7 AO22 against
+       about 6 of each in 60 spares. Its 30 tap buffers return at 25 um, and
+       its last 18.9 ps closed only with a resize and threshold swaps, which
+       metal alone cannot make.
+     - high
+     - The pool's target is set by kind from ECO 1 mapped onto the mix, about
+       66 gates and 30 buffers within 15 um of its control registers. The
+       release record claims capacity by kind and no timing.
+     - pool count of the spare stage, which stops when short; pool table of
+       the spare check
+   * - P4
+     - If sign-off cannot take registers that have no RTL counterpart, a
+       pending row whose reason starts with ``tool:`` leaves the verdict
+       SIGNOFF OPEN, and SIGNOFF PASS under the release bars can never be
+       met.
+     - medium
+     - The means are settled on the first netlist with spares, in a sign-off
+       run of ``equiv``, ``rtl`` and ``structure`` alone. The release's
+       acceptance states the rule: that row open alone, the project's own
+       check in its place, and the README saying so.
+     - settlement run s1 (structure, equiv and rtl passed with the spares in
+       place and no entry for them); release run r8
+   * - P5
+     - A spare flip-flop has its clock on the tree, its scan input and enable
+       on the chain and its output on the next scan input. Inputs tied and
+       outputs open therefore fails on every spare flip-flop, and a planted
+       loaded output cannot be told from a correct flip-flop.
+     - medium
+     - The check's rules are stated by kind. Gates have every input tied and
+       the output open. Flip-flops have data tied, the clock on a leaf, scan
+       on the chain and the output on the chain only. The loaded-output fault
+       is planted on a gate.
+     - spare check's planted fault of a spare gate with a loaded output

@@ -665,3 +665,263 @@ ICG cell and stands beside its macro's clock pin. The broadcast registers
 (array enable, wave bits, drain selects, row biases) are cloned from placed
 timing before the tree is built, so the tree reaches each clone near its
 loads. ``pclk`` has its own tree.
+
+Spare cells
+===========
+
+From release 1.3 the layout holds spare cells, which are placed and tied off
+so that a later change can connect them in metal alone. They are not in the
+RTL. The flow stage ``3_2_spares`` inserts them after the first global
+placement, before repair and the clock tree. Spares stand in clusters. Each
+spare's instance name is ``spareN_KIND_INDEX``, where ``N`` numbers the
+cluster and ``KIND`` is one of the kinds in the mix below, and the two tie nets
+of a cluster are ``spareN_tie_hi`` and ``spareN_tie_lo``. The stage writes its
+plan, every spare with its cluster, region, kind, master, place and
+orientation, and the spare check holds the final layout to it.
+
+Cluster plan
+------------
+
+Clusters are placed in three passes. Each cluster goes to the free place
+nearest its target point within 12 um, counting the x and y distances
+together. A place is free where both rows of the cluster fit on standard-cell
+rows clear of fixed cells, other clusters and the keep-outs. Cells of the
+global placement are no obstacle, because legalization moves them aside.
+
+1. Grid. A regular grid with a pitch of 30 um covers the core, starting half a
+   pitch inside its lower left corner, so every point of the core lies within
+   21.2 um of a grid point. A grid point that finds no free place, in the
+   notch or on a macro, is dropped.
+2. Control logic. Late changes land in the control logic, which gets the
+   clusters in the table below. A unit's first cluster goes to its register
+   nearest the mean position of its registers, and each further one to its
+   register farthest from the clusters already placed for it. The stage stops
+   if a unit gets fewer clusters than the table gives.
+3. Coverage. While logic cells outside the SRAM channels remain farther
+   than 22 um from every cluster, a cluster is added at the one of them with
+   the most such cells within that distance. The distance is the reach of
+   25 um less 3 um, kept in hand because repair and legalization still move
+   cells after the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Clusters
+   * - Output pool
+     - ``u_pool``: ``phase``, ``zero``, ``sum_frames``, ``held_count``,
+       ``issue_address``, ``issue_remaining``, ``write_pointer``,
+       ``result_valid``, ``collecting``, ``issuing``, ``unit_walk``
+     - 9
+   * - Layer sequencer
+     - every register of ``u_sequencer``
+     - 2
+   * - Patch intake
+     - every register of ``u_intake``
+     - 2
+   * - APB bridge and registers
+     - every register of ``u_apb`` and ``u_regs``
+     - 2
+
+The registers listed for the pool are its control registers: phase, zero flag,
+frame count, held count, read address, remaining count, write pointer, result
+flag, the walk's issuing and collecting flags and the unit-walk flag.
+
+No cluster stands on a macro or its halo, or in the band along an SRAM's pin
+edge where the macro's hold buffers go. The band is 8 um wide, measured from
+the macro's edge, and runs the height of the macro and its halos. The SRAM
+channels are otherwise open to clusters, so the pool's clusters may stand in
+the channel between the weight macros.
+
+A point lies in an SRAM channel when macros stand on both sides of it, left and
+right or below and above, each within 25 um. Each macro's span is widened by
+4 um for this test, so that the crossings between stacked macros count too.
+Every channel of the floorplan is an SRAM channel by this rule.
+
+The reach of a logic cell is the distance from its centre to the outline of
+the nearest spare gate or flip-flop. Logic cells are the placed standard cells
+other than spares, tie, tap, filler and decap cells. Every logic cell outside
+the SRAM channels must lie within 25 um of a spare.
+
+Mix
+---
+
+Every cluster holds the same 21 cells. Drives are x1 and x2, so that a spare
+can drive a few tens of um of wire. The last column is what must lie within
+15 um of the pool's control registers, measured from a register's centre to
+the spare's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each cluster
+     - Near the pool
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 3
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 4
+     - 30
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 3
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 11
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_L``
+     - 3
+     - 22
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_L``
+     - 1
+     - 5
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - 8
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - 1
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 7
+   * - ``xnor2``
+     - ``XNOR2x2_ASAP7_75t_L``
+     - 1
+     - 6
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 2
+   * - ``tie_hi``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     -
+   * - ``tie_lo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     -
+
+The pool's column is ECO 1 of release 1.2 mapped onto the mix, 66 gates, 30
+buffers and 2 flip-flops. Its AND3 gates are counted as two AND2 each, its
+AND4 gates as three AND2, its NOR3 as a NOR2 and an OR2, its AND2x4 as an AND2
+and its 30 tap buffers as buffers. The stage stops if the pool's spares fall
+short of any kind.
+
+A cluster occupies two abutting rows from one left edge. The lower row holds
+the flip-flop, both ties and gates up to 3.94 um, and the upper row the
+remaining gates in 3.62 um, so a cluster covers 2.04 um2.
+
+Every spare is LVT. A metal-only change cannot swap a threshold voltage, so
+a spare keeps LVT for good. The spares add nothing to the SLVT share.
+
+Connections
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Pin
+     - Connection
+   * - gate
+     - every input
+     - a tie net of its own cluster, consecutive gates taking the low and the
+       high tie in turn
+   * - gate
+     - output
+     - open
+   * - flip-flop
+     - ``D``
+     - the cluster's low tie
+   * - flip-flop
+     - ``CLK``
+     - a leaf of the ``clk`` tree behind the clock gate of the nearest gated
+       register
+   * - flip-flop
+     - ``SE``
+     - the ``scan_en`` tree, through buffers and inverter pairs
+   * - flip-flop
+     - ``SI``, ``QN``
+     - its scan chain, ``QN`` reaching only the next scan input of the chain
+   * - tie
+     - output
+     - inputs of spares of its own cluster only
+
+The stage connects each spare flip-flop's clock pin, before the tree exists,
+to the clock gate output of the nearest gated ``clk`` register, so the tree
+builder makes it a sink of a leaf behind that unit's clock gate. Nearly every
+register of the design sits behind such a gate, so a spare flip-flop takes the
+clock that the logic around it takes. With the spare flip-flops on the
+ungated root instead, the tree stage built about 250 more buffers, because 46
+scattered sinks joined the root's own clusters. Its scan input and output are
+connected by the restitch along the clock tree (section Scan), which places it
+on a ``clk`` chain like any other scan flip-flop and keeps the chains
+balanced. A spare flip-flop that is brought into use is therefore already
+scanned. No spare is on ``pclk``.
+
+A spare flip-flop draws clock power only while its gate is enabled.
+All spare cells together drew 0.012 mW on the throughput workload at TT in
+record run r7, 0.011 mW of it in the spare flip-flops.
+
+Protection in the flow
+----------------------
+
+Spares are placed with fixed status where they are inserted, and their supply
+pins are connected in the same stage, because later supply connection skips
+``dont_touch`` cells. Every spare and both tie nets of each cluster carry
+``dont_touch``, which keeps repair, resizing, cloning, buffering, threshold
+swaps and drain balancing off them.
+
+The spare flip-flops lose ``dont_touch`` only while the clock tree builder,
+the chain restitch and hold repair run, and get it back after each. The layout
+tool refuses those steps on a ``dont_touch`` instance, and each of them must
+connect a spare flip-flop. The tree builder moves every sink's clock pin onto
+its leaf net, the restitch reconnects every scan input, and hold repair can
+buffer a spare flip-flop's scan input. Fixed status keeps the flip-flops in
+place while they are open to those steps.
+
+The spare check reads the final database and netlist and fails on any of the
+following:
+
+* a planned spare that is missing, or an unplanned one,
+* a spare whose master, place, orientation or fixed status differs from the
+  plan,
+* a connection that breaks the table under Connections, in the database or in
+  the netlist,
+* a logic cell outside the SRAM channels beyond the reach,
+* fewer spares of a kind near the pool's control registers than the mix
+  table gives.
+
+It is seen to fail on three planted faults: a spare moved, a spare gate whose
+output drives a load, and a spare removed.
+
+Sign-off takes the spares with no entry of their own. Its equivalence and RTL
+comparisons work in functional mode with ``scan_en`` held at 0, under the
+entry that already covers the inserted scan logic. Its structure check passed
+with the spares on the first netlist that held them, in the settlement run s1.
+
+Use in a metal-only change
+--------------------------
+
+A later change connects spares with metal and vias only. These rules keep the
+base layers as they are:
+
+* A spare is never moved, resized, swapped or removed.
+* A gate in use keeps its unused inputs on its tie net.
+* A flip-flop in use keeps its clock and its place on the chain, so it stays
+  scanned. Its data input is taken off the low tie in metal.
+* Outputs of spares left unused stay open.
+
+Under these rules a change that keeps ``base_layers`` in its ``frozen`` table
+needs no ``except`` entry for the spares it uses.

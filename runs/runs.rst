@@ -219,3 +219,63 @@ given.
      - 0 (incremental global route)
      - 0
      - 74,842 cells, 12,410 um2
+   * - t1
+     - release 1.3's first layout with spare cells, each spare flip-flop on
+       the ungated ``clk`` root before the tree (``release_1_3.rst``)
+     - final; sign-off placement, timing, power and clocks
+     - +6.4 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - not read
+     - not read
+     - 77,266 cells with 966 spares; ``clk`` tree 1,183 buffers, register
+       skew 41.4 ps, logic and clock 17.90 mW
+   * - t2
+     - t1 with each spare flip-flop on the clock gate of its nearest gated
+       register
+     - final; sign-off power and clocks
+     - +4.8 (flow)
+     - 0
+     - +14.0 (flow)
+     - not read
+     - not read
+     - 78,413 cells; ``clk`` tree 1,077 buffers, logic and clock 17.21 mW
+   * - t3
+     - t2 with setup repair on the global routes kept to failing paths
+     - final; sign-off slack, power and clocks
+     - +1.3 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - not read
+     - not read
+     - 78,292 cells; logic and clock 16.97 mW, register skew 30.24 ps
+   * - t4
+     - t3 with a tree skew bound of 45 ps
+     - final
+     - +4.4 (flow)
+     - 0
+     - +10.4 (flow)
+     - not read
+     - not read
+     - 78,448 cells; ``clk`` tree 916 buffers, register spread 39.6 ps in the
+       flow's extraction
+   * - t5
+     - t3 with a hold margin of 8 ps at global routing
+     - final
+     - +2.0 (flow)
+     - 0
+     - +7.5 (flow)
+     - not read
+     - not read
+     - 77,904 cells
+   * - s1
+     - sign-off's ``equiv``, ``rtl`` and ``structure`` alone on the first
+       netlist with spares (the t1 layout after its tree, written as DEF)
+     - after the tree
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - structure 7 of 7, equiv 6 of 6, rtl 7 of 7, with no entry for the
+       spares
