@@ -653,9 +653,10 @@ Clock tree
 ==========
 
 ``clk`` has one tree from the south pin, built with BUFx4, BUFx8 and BUFx12f
-buffers under a skew bound of 30 ps, and its wires are estimated on M5. Each
-leaf cluster is driven by a BUFx8, and the tree aims at a register clock slew
-of 60 ps, so that a leaf takes about 23 registers. The BUFx12f draws about 1.7
+buffers under a skew bound of 30 ps, and its wires are estimated on M5. The
+tree builder is asked for BUFx8 leaf drivers (681 of the 732 ``clk`` leaves in
+release 1.3, the rest BUFx12f and BUFx4), and the tree aims at a register
+clock slew of 60 ps, so that a leaf takes about 23 registers. The BUFx12f draws about 1.7
 times the internal power of the BUFx8 at these loads, and leaves of x12f
 buffers made up half of an earlier tree's power. The
 SRAM clock pins are taken off the net while the tree is built, so that the
@@ -665,6 +666,13 @@ ICG cell and stands beside its macro's clock pin. The broadcast registers
 (array enable, wave bits, drain selects, row biases) are cloned from placed
 timing before the tree is built, so the tree reaches each clone near its
 loads. ``pclk`` has its own tree.
+
+The builder's bound includes a reserve that it keeps for routing, and that
+reserve takes up the whole 30 ps, so a routed tree can end just over it.
+After routing, the ECO stage therefore moves the leaf buffer of the latest
+register from RVT to LVT, which keeps its footprint and wires, until the
+extracted register arrivals lie within 27 ps (four leaf buffers in release
+1.3).
 
 Spare cells
 ===========

@@ -108,3 +108,12 @@ drawn again in the pool's divider:
        zero-weight windows, run on sign-off's mutant build in a scratch copy
        and not among the project's checks, did not see it.
      - none possible at the ports
+
+Release 1.3
+-----------
+
+Release 1.3's RTL is the patched copy of ECO 1, so its mutants are drawn from
+the same files. In record run r7 the mutant check of
+``signoff/oatmeal_vqa.toml`` caught or proved equivalent 27 of 30 and 18 of
+20, against bars of 26 and 14, and the survivors are the five above: all 15,
+18 and 25 and control 90 and 110, each with the answer given in its table.
