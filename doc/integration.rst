@@ -8,30 +8,28 @@ one instance. These notes give what the chip needs to place, supply, connect
 and time the macro. Port behaviour is specified in *oatmeal-VQA interface*,
 and the units, clocks and modes in *oatmeal-VQA specification*.
 
-Figures come from run r3, the whole sign-off of the release 1.1 layout with
-its record written (``make final``, then ``make signoff
-SIGNOFF_FLAGS=--record``, which also runs the project's own checks), and from
-``make views`` on the same layout. The final sign-off run below is r3, and
-the views run is that ``make views``. The release run on a clean checkout of
-the release commit is recorded in ``runs/release_1_1.rst``. To rebuild the
-views, run ``make final`` and then ``make views`` in a checkout of the same
-commit.
+These notes describe release 1.3. Its RTL has the function of release 1.2,
+in which a window whose saliency weights sum to zero is scored by the
+unweighted mean (*oatmeal-VQA specification*, section Output pool). Its
+layout is new and holds spare cells for later metal-only changes (section
+`Spare cells`_). Outline, pins, supply grid, constraints and port budgets are
+unchanged from release 1.1.
 
-Release 1.2 is release 1.1 with functional ECO 1, which changes the score of
-a window whose saliency weights sum to zero (*oatmeal-VQA specification*,
-section Output pool). The ECO adds 86 cells to the pool on the routed release
-1.1 layout and moves, removes and resizes none. Ports, pins and their order,
-outline, supply grid above M7 and the clock tree, one new sink aside, are
-unchanged, as sign-off's ``frozen`` check confirms against the release 1.1
-layout. The release 1.2 views come from the ECO layout: run ``make final``,
-``make eco`` and then ``make eco-views``, which writes them to
-``build/eco1/views/`` and checks them as ``make views`` does. The figures in
-these notes are release 1.1's. Outline, pins, supply and port timing hold for
-both releases, and release 1.2's cells and power differ by the ECO's cells
-(``runs/eco1/cells_added.csv``, ``runs/release_1_2.rst``). On the ECO layout the views check
-compared 1,986 port slacks with the project's constraints (largest difference
-0.001 ps), and the largest ``clk`` insertion is 424, 299 and 228 ps at SS,
-TT and FF, as in release 1.1.
+Figures come from run r7, the whole sign-off of the release 1.3 layout
+(commit ``8649581``) with its record written (``make final``, then ``make
+signoff SIGNOFF_FLAGS=--record``, which also runs the project's own checks),
+which gave SIGNOFF PASS. The figures of the views come from ``make views`` in
+release run r8 on a clean checkout of the release commit ``adae6dd``, whose
+layout equals r7's byte for byte, called the views run below. Both runs are
+recorded in ``runs/release_1_3.rst``. To
+rebuild the views, run ``make final`` and then ``make views`` in a checkout of
+the release commit.
+
+Releases 1.1 (commit ``37cd430``) and 1.2 (commit ``21f81ea``) came before
+it. Release 1.2 was release 1.1's routed layout with functional ECO 1 made on
+it. The ECO layout and its views command ``make eco-views`` no longer exist at
+the head, so release 1.2's views are rebuilt in a checkout of ``21f81ea`` with
+``make final``, ``make eco-source eco-synth eco`` and ``make eco-views``.
 
 Outline
 =======
@@ -39,11 +37,11 @@ Outline
 The die is a rectangle of 246.24 by 209.52 um with its northeast quarter
 removed for the decoder's frame writer. The notch spans x from 125.28 to
 246.24 um and y from 106.92 to 209.52 um, so the L-shaped outline covers
-39,181.7 um2 (views run). Coordinates here are in the macro's own frame, with
-the origin at the southwest corner and orientation N.
+39,181.7 um2, as in release 1.1. Coordinates here are in the macro's own
+frame, with the origin at the southwest corner and orientation N.
 
-The notch is empty on every layer. The GDS check of the views run found no
-shape in it, and the LEF abstract leaves it free of obstructions. The LEF's
+The notch is empty on every layer. The views check fails on any shape of the
+GDS in it, and the LEF abstract leaves it free of obstructions. The LEF's
 ``SIZE`` is still the bounding rectangle, because the kit's technology LEF
 defines no overlap layer with which an abstract could give a non-rectangular
 outline. A chip placer that tests macro overlap by bounding box will therefore
@@ -100,7 +98,8 @@ each of them out to the edge so that a chip wire can reach them.
      - M5
      - x 158.2 to 236.2
 
-The exact position of each pin is in the LEF abstract.
+The exact position of each pin is in the LEF abstract. Pins, their layers and
+their order are unchanged from release 1.1.
 
 Supply
 ======
@@ -111,7 +110,8 @@ x = 2.16 um and ``VDD`` straps at x = 5.16 um (left edges). They run from
 y = 2.15 um to 207.37 um in the west leg and to 105.92 um in the east leg,
 41 straps of ``VSS`` and 40 of ``VDD``. The chip connects its bumps or its own
 grid to these straps from above M9. The abstract leaves the layers above M9
-open over the block for that purpose.
+open over the block for that purpose. Supply pins and grid are unchanged from
+release 1.1.
 
 IR drop
 -------
@@ -133,25 +133,25 @@ listed in the sign-off configuration.
      - Share of the 3%
      - Worst point
    * - ``VDD``
-     - 7.92 mV (1.13%)
+     - 8.01 mV (1.14%)
      - 38%
      - weight memory bank 2
    * - ``VSS``
-     - 7.52 mV (1.07%)
+     - 7.47 mV (1.07%)
      - 36%
      - the result ring macro
 
-These are results of the final sign-off run at the typical corner (0.70 V),
-and they rest on the SRAM estimate given under `Known limitations`_. A chip
-that feeds the straps more coarsely than assumed here must analyse the block's
-drop again with its own source points.
+These are results of run r7 at the typical corner (0.70 V), and they rest on
+the SRAM estimate given under `Known limitations`_. A chip that feeds the
+straps more coarsely than assumed here must analyse the block's drop again
+with its own source points.
 
 Power
 -----
 
 Power is that of the final netlist with its extracted parasitics on the
 testbench's throughput workload (the ``workload`` run, 94.9 us), at the
-typical corner and the signed-off period, from the final sign-off run:
+typical corner and the signed-off period, from run r7:
 
 .. list-table::
    :header-rows: 1
@@ -159,17 +159,17 @@ typical corner and the signed-off period, from the final sign-off run:
    * - Part
      - Power (mW)
    * - 15 SRAM macros, 3 mW each added to their Liberty power
-     - 50.1
+     - 50.07
    * - clock tree and clock gates
-     - 5.3
+     - 5.15
    * - registers
-     - 7.7
+     - 7.74
    * - combinational logic
-     - 4.0
+     - 4.07
    * - total
-     - 67.1
+     - 67.03
 
-The standard cells alone draw 17.0 mW, about 1.37 W per mm2 of their own
+The standard cells alone draw 16.97 mW, about 1.34 W per mm2 of their own
 area. ``scripts/power_groups.tcl`` sums sign-off's power of each cell by unit
 and by kind into ``runs/power_groups.csv``:
 
@@ -180,24 +180,28 @@ and by kind into ``runs/power_groups.csv``:
      - Cells
      - Power (mW)
    * - array (``u_array``)
-     - 32,928
-     - 10.64
+     - 35,103
+     - 10.99
    * - top level, mostly the clock trunk
-     - 832
-     - 1.87
+     - 735
+     - 1.89
    * - activation feeder (``u_act_feed``)
-     - 5,941
-     - 1.24
+     - 6,155
+     - 1.25
    * - requantizer (``u_requant``)
-     - 18,312
-     - 0.73
-   * - the other nine units
-     - 16,743
-     - 2.51
+     - 18,411
+     - 0.56
+   * - the other ten units
+     - 16,922
+     - 2.26
+   * - spare cells
+     - 966
+     - 0.01
 
-A cell added by the flow counts in the unit whose cells it drives. The clock
-network (923 ``clk`` and 28 ``pclk`` buffers, 308 clock gates) draws 5.33 mW
-of these 17.0 mW, and the 3,584 hold buffers draw 0.07 mW.
+A cell added by the flow counts in the unit whose cells it drives, and the
+spare cells are counted apart from the units. The clock network (1,077
+``clk`` and 18 ``pclk`` buffers, 308 clock gates) draws 5.15 mW of these
+16.97 mW, and the 5,171 hold buffers draw 0.11 mW.
 
 Clocks
 ======
@@ -233,36 +237,37 @@ delays. At zero slew on the clock port they are, in the views run:
      - ``clk`` insertion (ps)
      - ``pclk`` insertion (ps)
    * - SS
-     - 313 to 424
-     - 223 to 237
+     - 290 to 414
+     - 182 to 194
    * - TT
-     - 223 to 299
-     - 157 to 168
+     - 206 to 292
+     - 127 to 135
    * - FF
-     - 171 to 228
-     - 119 to 129
+     - 159 to 224
+     - 96 to 101
 
-These come from the views run, whose views passed every check, with the
-largest ``clk`` insertion at 424, 299 and 228 ps at SS, TT and FF. The chip's clock tree must balance its own sinks
-against these figures.
+The upper end of each range is the largest insertion at that corner. The
+chip's clock tree must balance its own sinks against these figures.
 
 Clock tree
 ----------
 
-The ``clk`` tree is built of 923 buffers (353 ``BUFx12f``, 536 ``BUFx8`` and
-34 ``BUFx4``, all RVT, no inverters) on M4 to M7, with M5 preferred. Each
-leaf cluster is driven by a ``BUFx8``. The tree drives 292 clock gates and
-840 ungated registers, and the gates drive the other 15,978 registers and,
-one gate each, the 15 SRAM clock pins. Every register sits 6 to 8 buffers
-below the port. The SRAM clock pins are held off the tree while it is built
-and are then joined to their gates, so the tree balances each SRAM's clock
-gate with the registers and the gate's own delay falls on the SRAM. The
-``pclk`` tree has 28 buffers and 5 or 6 levels to its 93 registers.
+The ``clk`` tree is built of 1,077 buffers (385 ``BUFx12f``, 685 ``BUFx8``
+and 7 ``BUFx4``, no inverters) on M4 to M7, with M5 preferred. Every buffer
+is RVT except four ``BUFx8`` leaf buffers, which the flow's routed ECO stage
+moves to LVT, in the same footprint, to trim the register skew. Most leaf
+clusters are driven by a ``BUFx8``. The tree drives 292 clock gates, the 15
+SRAM clock gates and 837 ungated registers. The 292 gates drive the other
+16,025 registers, the 46 spare flip-flops among them, and each SRAM clock gate
+drives its macro's clock pin. Every register sits 6 to 8 buffers below the
+port. The SRAM clock pins are held off the tree while it is built and are
+then joined to their gates, so the tree balances each SRAM's clock gate with
+the registers and the gate's own delay falls on the SRAM. The ``pclk`` tree
+has 18 buffers and 4 levels to its 93 registers.
 
 Insertion from the clock port at each kind of sink, from
 ``runs/clock_tree.csv`` (written by ``scripts/clock_tree.tcl`` on the final
-database with the final sign-off run's parasitics, late arrivals with the 5%
-derate):
+database with run r7's parasitics, late arrivals with the 5% derate):
 
 .. list-table::
    :header-rows: 1
@@ -272,34 +277,36 @@ derate):
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``clk``, ungated registers
-     - 840
-     - 378.0 / 385.2 / 393.0
-     - 205.5 / 211.6 / 216.1
+     - 837
+     - 348.2 / 359.1 / 374.2
+     - 186.3 / 195.0 / 205.4
    * - ``clk``, clock-gate clock pins
      - 292
-     - 199.3 / 292.5 / 348.1
-     - 112.2 / 162.7 / 195.3
+     - 179.0 / 264.0 / 327.6
+     - 98.3 / 145.8 / 181.6
    * - ``clk``, registers behind clock gates
-     - 15,978
-     - 369.9 / 381.5 / 396.6
-     - 196.9 / 208.1 / 221.0
+     - 16,025
+     - 345.9 / 359.5 / 372.1
+     - 185.6 / 194.8 / 208.3
    * - ``clk``, SRAM clock gates
      - 15
-     - 366.3 / 380.9 / 393.3
-     - 204.2 / 210.8 / 214.9
+     - 329.7 / 361.8 / 377.3
+     - 183.1 / 199.1 / 209.1
    * - ``clk``, SRAM clock pins
      - 15
-     - 437.2 / 454.8 / 467.2
-     - 237.7 / 245.9 / 250.1
+     - 398.0 / 436.7 / 454.3
+     - 215.5 / 234.6 / 245.6
    * - ``pclk``, all registers
      - 93
-     - 260.3 / 267.2 / 269.3
-     - 137.4 / 143.0 / 144.6
+     - 226.9 / 228.6 / 229.8
+     - 115.4 / 116.4 / 117.1
 
-The registers of ``clk`` lie within 27 ps of each other at SS. The SRAM clock
-pins arrive about 70 ps after the registers. That gives the paths into the
-SRAMs as much more setup time and takes it from the read data, and the hold
-repair at the SRAM inputs adds delay to make up for it.
+The registers of ``clk`` lie within 28.3 ps of each other at SS in this
+table, and sign-off gives their skew as 27.8 ps, within the tree's bound of
+30 ps (*oatmeal-VQA specification*, section Clock tree). The SRAM clock pins
+arrive about 77 ps after the registers. That gives the paths into the SRAMs
+as much more setup time and takes it from the read data, and the hold repair
+at the SRAM inputs adds delay to make up for it.
 
 Resets
 ======
@@ -343,7 +350,8 @@ from the mean clock arrival at the block's own registers, and the constraints
 of both modes set them that way. The timing models carry no budgets. They give
 setup and hold arcs at the ``clk`` and ``pclk`` pins, with the block's clock
 insertion included, against which the chip times its own paths. Every port is
-budgeted for a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+budgeted for a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. Budgets and
+constraints are unchanged from release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -420,10 +428,9 @@ and ``scan_en`` at 1. The test pins are:
      - 0
      - chain outputs
 
-Each clock shifts its own chains, and no chain mixes
-them. ``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. There is no
-at-speed capture mode. Chain lengths, as the design check counts them on the
-final database:
+Each clock shifts its own chains, and no chain mixes them. ``scan_out`` is
+gated by ``scan_mode`` and is 0 in ``func``. There is no at-speed capture
+mode. Chain lengths of the final layout in run r7:
 
 .. list-table::
    :header-rows: 1
@@ -431,29 +438,31 @@ final database:
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 2, 7 and 12
+   * - 3 and 11
      - ``clk``
-     - 1,122 each
-   * - the other twelve of 0 to 14
+     - 1,125 each
+   * - the other thirteen of 0 to 14
      - ``clk``
-     - 1,121 each (16,818 in all on ``clk``)
+     - 1,124 each (16,862 in all on ``clk``, the 46 spare flip-flops among
+       them)
    * - 15
      - ``pclk``
      - 93
 
 The chains are stitched again once the clock tree is built, leaf by leaf
-along the tree, so that neighbours on a chain share a clock buffer. The 54
+along the tree, so that neighbours on a chain share a clock buffer. The 51
 cloned copies of the array's wave and drain-select registers are scan
 flip-flops on the chains like any other. The hand-off holds no test patterns.
 
 Cells
 =====
 
-Synthesis gives 66,789 cells, the 15 SRAMs included, and the final database
-holds 74,771 without filler, decap and tap cells (74,756 standard cells).
-``scripts/cell_origin.tcl`` compares the netlist with the database of each
-flow stage and writes ``runs/cells_added.csv``, from which the table is taken,
-and the figures of the final layout in ``runs/cell_figures.csv``.
+Synthesis gives 67,635 cells, the 15 SRAMs included, and the final database
+of run r7 holds 78,307 without filler, decap and tap cells (78,292 standard
+cells, 966 of them spare cells). ``scripts/cell_origin.tcl`` compares the
+netlist with the database of each flow stage and writes
+``runs/cells_added.csv``, from which the table is taken, and the figures of
+the final layout in ``runs/cell_figures.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -462,38 +471,42 @@ and the figures of the final layout in ``runs/cell_figures.csv``.
      - Added
      - Removed
      - Stages
-   * - scan flip-flop swap (16,857 flip-flops, none added)
+   * - scan flip-flop swap (16,858 flip-flops, none added)
      - 0
      - 0
      - floorplan
-   * - register clones (54 flip-flops, 33 inverters)
-     - 87
+   * - spare cells
+     - 966
+     - 0
+     - spare stage
+   * - register clones (51 flip-flops, 30 inverters)
+     - 81
      - 0
      - clone step
    * - clock tree
-     - 951
+     - 1,095
      - 0
      - clock tree
    * - hold repair in ``func``
-     - 3,147
+     - 4,594
      - 0
-     - clock tree (1,093), global route (1,960), others (94)
+     - clock tree (1,544), global route (3,026), others (24)
    * - hold repair in ``shift``
-     - 437
+     - 577
      - 0
-     - shift hold (128), shift ECO (309)
+     - shift hold (142), shift ECO (435)
    * - slew and load repair
-     - 4,175
-     - 1,246
-     - global placement (3,931), repair, clone step
+     - 4,177
+     - 746
+     - global placement (3,928), clone step (222), others (27)
    * - port buffers
-     - 227
-     - 4
+     - 230
+     - 0
      - global placement
    * - setup repair
-     - 1,630
-     - 177
-     - repair, clone step, clock tree
+     - 699
+     - 82
+     - repair (364), clock tree (233), clone step (102)
    * - tie cells
      - 2
      - 0
@@ -504,24 +517,73 @@ and the figures of the final layout in ``runs/cell_figures.csv``.
      - scan stitching
    * - synthesized cells removed by repair
      - 0
-     - 1,263
+     - 937
      -
 
-The threshold stage changes no cell count: it gave 11,982 cells a higher
-threshold voltage. Of the hold buffers, 319 drive only scan inputs, because
+The threshold stage changes no cell count: it gave 8,326 cells a higher
+threshold voltage. Of the hold buffers, 361 drive only scan inputs, because
 the chains are stitched along the clock tree once it is built. The flow
 frees the delay cells only inside hold repair, so no other repair places one
-(``delay_cells_placed_by_other_repair`` is 0). Hold repair also resized 50
+(``delay_cells_placed_by_other_repair`` is 0). Hold repair also resized 89
 port buffers and rebuffers into delay cells where that mended a hold miss.
 
-Two flip-flops keep a constant data input, and synthesis keeps both because
-every RTL register is kept for the register-by-register comparison:
+Apart from the 46 spare flip-flops, whose data input is tied low (section
+`Spare cells`_), two flip-flops keep a constant data input. Synthesis keeps
+both because every RTL register is kept for the register-by-register
+comparison:
 
 * ``u_array.drain_column_q[3]``, bit 3 of the drain column number, which is
   0 at 8 columns and is needed at 9 and 10 columns.
 * ``u_sequencer.weight_count[1]``, bit 1 of a layer's weight word count. The
   count is either eight times the words of a layer or a kernel area of 1, 4,
   9 or 16, and none of these has bit 1 set.
+
+Spare cells
+===========
+
+Release 1.3 holds 46 clusters of 21 spare cells, 966 cells in all (1.23% of
+the 78,292 placed standard cells), each cluster on 2.04 um2. Of the clusters,
+29 stand on the grid over the standard-cell area of the L, 15 beside the
+control logic and 2 where logic would otherwise be out of reach. The control
+clusters are 9 at the pool's control registers in the southeast leg and 2
+each at the sequencer, at the intake and at the APB bridge with its register
+block. None stands in the notch, on a macro halo or in the hold-buffer band
+along an SRAM's pin edge. The plan, the mix and the rules for using the
+spares are in *oatmeal-VQA specification*, section Spare cells.
+
+The spare check (``scripts/spare_check.tcl``) writes two tables from the
+final database and netlist:
+
+* ``runs/spare_cells.csv`` gives each cluster with its region, centre, cells
+  by kind, tie cells, and the flip-flop's clock leaf, clock gate and place on
+  its chain.
+* ``runs/spare_reach.csv`` gives the distance from the logic cells outside
+  the SRAM channels to the nearest spare (worst 23.62 um against 25 um, over
+  67,748 cells), the spares by kind near the pool's control registers against
+  what they must hold (each kind exceeds its need), and the spares by kind
+  within reach of each unit.
+
+In the netlist the spares are ordinary cells named ``spareN_KIND_INDEX``.
+Every input of a spare gate is driven by a ``TIEHIx1`` or ``TIELOx1`` of its
+cluster, and every output of a spare gate is unconnected. A chip-level lint or
+netlist check will report these open outputs and tied inputs, and they are
+intended. Each spare flip-flop (``SDFHx1``) has its data input tied low, its
+clock on a leaf of the ``clk`` tree behind the clock gate of the nearest gated
+register, and its scan pins on a ``clk`` chain, so the chain lengths under
+`Scan`_ include it. In a capture cycle a spare flip-flop whose clock gate is
+open takes 0, and otherwise it keeps its value.
+
+In run r7 the spare cells drew 0.0117 mW in all on the throughput workload at
+TT, 0.0010 mW of it leakage, and this is included in the 16.97 mW of the
+standard cells under `Power`_. The 46 spare flip-flops drew 0.0108 mW, nearly
+all of it clock power, which each draws only while the unit clock gate in
+front of it is enabled. The gates and ties drew 0.0009 mW, all of it leakage.
+``runs/power_groups.csv`` gives the spares' own power in rows of their own,
+apart from the units.
+
+A later metal-only change on this layout is made with these spares and leaves
+every cell in its place. The LEF abstract, pins, supply straps and outline
+stay as they are, and only wires and vias on the signal layers change.
 
 Hand-off views
 ==============
@@ -591,8 +653,10 @@ check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
        DRC and LVS ran on the same GDS.
      - A merge with real SRAM layouts, which the kit does not have.
 
-Each check was seen to fail on a damaged copy of its view, and in the views
-run every check passed.
+Each check was seen to fail on a damaged copy of its view. In the views run of
+release run r8 every check passed, and the port check compared 1,980 finite
+port slacks in both modes at every corner, with a largest difference of
+0.0015 ps.
 
 Each timing model comes from a session with only its own corner's cell
 libraries and parasitics loaded. It is written from the ``func`` constraints
@@ -669,7 +733,7 @@ Known limitations
   notch pins through their obstruction cuts is untried.
 * No chip-level timing with these models, or flat with the netlist and SPEF,
   has been run. The timing models cover ``func`` only.
-* The array has 8 columns. The synthesized size (66,789 cells) is below
+* The array has 8 columns. The synthesized size (67,635 cells) is below
   the specification's estimate of about 80,000, because 9 or 10 columns would
   never hold a pixel under tiles that never cross a row.
 * The equivalence of the routed netlist with the RTL assumes a reset of at

@@ -279,3 +279,25 @@ given.
      - not run
      - structure 7 of 7, equiv 6 of 6, rtl 7 of 7, with no entry for the
        spares
+   * - r7
+     - t3 with the skew trim after routing, at ``8649581``: whole sign-off
+       with ``--record`` and every project check (``release_1_3.rst``)
+     - final
+     - +4.7 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - not read
+     - 0 (route gate of the CI dry run on the same layout)
+     - 78,292 cells with 966 spares, 12,661 um2; register skew 27.8 ps,
+       logic and clock 16.97 mW
+   * - r8
+     - release 1.3, clean checkout of ``adae6dd``: ``make final`` (r7's
+       layout byte for byte), sign-off under the release bars, every project
+       check and the views (``release_1_3.rst``)
+     - final
+     - +4.7 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - not read
+     - 0 (sign-off routing and DRC)
+     - 78,292 cells with 966 spares, 12,661 um2

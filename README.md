@@ -12,192 +12,188 @@ macros, a core clock of 1.485 GHz and an APB clock of 200 MHz.
 
 ## Status
 
-Release 1.2 is release 1.1 (commit `37cd430`) with functional ECO 1: a window
-whose saliency weights sum to zero and that keeps results now scores the
-unweighted mean of their scores, with ZERO set, where release 1.1 sent 0
-(*oatmeal-VQA specification*, section Output pool). The change was made as an
-ECO on release 1.1's routed database, not as a new implementation. `rtl/` and
-`tb/` stay at release 1.1, and so do the base flow, constraints and synthesis
-script, so `make final` rebuilds release 1.1's layout byte for byte. The RTL,
-model, bench and test-case changes are patches in `eco/`, applied to a copy in
-`build/eco1/src/`, and the ECO stage (`make eco`) adds 86 cells to the routed
-database and reroutes 142 nets, moving, removing and resizing no start cell.
-The ECO has its own sign-off configuration, `signoff/oatmeal_vqa_eco1.toml`,
-with the same locked limits, a `[frozen]` table against release 1.1's layout
-and its own goals.
+Release 1.3 is the block's next revision. It has release 1.2's function in its
+RTL: a window whose saliency weights sum to zero and that keeps results scores
+the unweighted mean of their scores with ZERO set (ECO 1, *oatmeal-VQA
+specification*, section Output pool). `rtl/` and `tb/` are release 1.1's files
+with ECO 1's RTL and bench changes, as the specification's locked files give
+them. The layout was built afresh and holds 966 spare cells in 46 clusters,
+placed and tied off so that a later change can be made in metal alone
+(specification, section Spare cells). The picture above draws them
+in light blue.
 
-Release 1.2 is commit `21f81ea`. On a clean checkout of it, run r6 ran
-`make final`, the ECO stage and `make signoff SIGNOFF_FLAGS=--release`, which
-gave **SIGNOFF PASS** under the release bars for both configurations (base: 29
-checks passed, record 18 of 18; ECO: 30 checks passed, `frozen` among them,
-record 21 of 21), and every project check passed on both layouts; `make
-eco-views` then built and checked every hand-off view of the ECO layout. The
-base layout was rebuilt byte for byte (the hashes are in the record). The
-figures below come from run r5, which wrote the ECO's record with `--record`
-on the same layout, and the ECO's tables are in `runs/eco1/`. The record is
-`runs/release_1_2.rst`. The picture below is the ECO layout with its cells
-drawn as squares (`doc/layout_eco1.png`); `doc/layout.png` is release 1.1's.
+Release 1.3 is commit `adae6dd`. On a clean checkout of it with eight
+threads, run r8 ran `make final` (5 min 43 s), which rebuilt r7's layout byte
+for byte, then `make signoff SIGNOFF_FLAGS=--release` (55 min 22 s):
+**SIGNOFF PASS** under the release bars, 29 checks passed and five had nothing
+to judge (frozen, antenna, rebuilt, levels, faults), the record check compared
+21 figures with `runs/signoff.csv` and passed, and every project check passed,
+the spare check among them, with every table in `runs/` written again byte for
+byte. `make views` then built and checked every hand-off view (9 min 43 s).
+The commits after `adae6dd` change only documents and records.
 
-![ECO 1 layout](doc/layout_eco1.png)
+The figures below come from run r7, which ran `make signoff
+SIGNOFF_FLAGS=--record` on commit `8649581` (53 minutes with eight threads):
+**SIGNOFF PASS**, 28 checks passed and six had nothing to judge (frozen,
+antenna, rebuilt, levels, faults, record), and every project check passed.
+`8649581` and `adae6dd` build the same layout byte for byte; the commits
+between them name the bench's test cases, mend a planted fault and add r7's
+records. The record of both runs is `runs/release_1_3.rst`.
 
 | Release | Commit | Verdict | Setup / hold (ps) | Power, all / logic and clock (mW) | Placed cells | Record |
 |---|---|---|---|---|---|---|
 | 1.0 | `2109acf` | SIGNOFF PASS, release bars | +14.3 / +11.7 | 69.2 / 19.12 | 85,573 | `runs/release_1_0.rst` |
 | 1.1 | `37cd430` | SIGNOFF PASS, release bars | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
 | 1.2 | `21f81ea` | SIGNOFF PASS, release bars, both configurations | +7.9 / +12.9 | 67.1 / 16.99 | 74,842 | `runs/release_1_2.rst` |
+| 1.3 | `adae6dd` | SIGNOFF PASS, release bars | +4.7 / +9.1 | 67.0 / 16.97 | 78,292 with 966 spares | `runs/release_1_3.rst` |
 
-Releases 1.0 and 1.1 stay buildable from their commits, and release 1.1 is
-the ECO's start.
+Every release stays buildable from its commit: check it out and run `make
+final` (release 1.2 also needs `make eco-source eco-synth eco`, as its README
+says). Release 1.2's ECO patches, configuration and stage scripts left the head
+with release 1.3, since their start, release 1.1's routed layout, is no longer
+what the head builds.
 
-Targets of ECO 1, measured in runs r5 and r6 against release 1.1's run r3:
+Targets of release 1.3, from run r7:
 
-| Figure | Release 1.1 | Target | Release 1.2 | Source |
+| Figure | Release 1.2 | Target | Release 1.3 | Source |
 |---|---|---|---|---|
-| sign-off, ECO configuration | (none) | SIGNOFF PASS under the release bars, `frozen` passed | SIGNOFF PASS under the release bars (r6), `frozen` passed | `signoff/oatmeal_vqa_eco1.toml` |
-| sign-off, base configuration | SIGNOFF PASS, release bars | unchanged on the rebuilt base | SIGNOFF PASS under the release bars (r6), layout byte-identical to r3's | `signoff/oatmeal_vqa.toml` |
-| start cells moved | (none) | 0 | 0, none removed or resized | `frozen` |
-| cells added | (none) | at most 200, each listed by kind | 86 | `runs/eco1/cells_added.csv` |
-| nets rerouted | (none) | at most 2% of the signal nets (1,626) | 142 | `frozen` |
-| clock tree buffers | 923 on `clk` | unchanged | 923, one sink more | `frozen`, `runs/eco1/clock_tree.csv` |
-| worst setup / hold at sign-off | +7.9 / +12.2 ps | not negative | +7.9 / +12.9 ps | sign-off |
-| drain stage spread | 31.4 ps | within 70 ps | 31.4 ps | `runs/eco1/stage_slack.csv` |
-| logic and clock power, zero-free workload, TT | 16.99 mW | within 1% | 16.99 mW | sign-off, `runs/eco1/power_groups.csv` |
-| cycles per patch | 5,177 | unchanged; zero-weight run within 8,192 | 5,177; zero-weight run 5,450 | bench `+test=workload`, `+test=zero_cycles` |
-| coverage, mutants on the patched copy | 99.2% / 98.4%; 27 of 30, 19 of 20 | the same bars, survivors answered | 99.2% / 98.4%; 27 of 30, 18 of 20 | sign-off, `runs/mutants.rst` |
+| sign-off | SIGNOFF PASS, release bars, both configurations | SIGNOFF PASS under the release bars, every project check, `make views` checked | SIGNOFF PASS under the release bars, 29 passed, record 21 of 21; every project check; views checked | r8 |
+| function | ECO patches on release 1.1's files | `rtl/` and `tb/` equal the lock; every bench run passes | lock passes; bench 16 of 16 with `+test=zero_mean` and `+test=zero_cycles` | sign-off |
+| cycles per patch | 5,177; zero-weight run 5,450 | the same, within 8,192 | 5,177; 5,450 | sign-off `goals` |
+| equivalence of the final netlist with the RTL | proved | proved with the spares in place | `equiv` and `rtl` passed with no entry for the spares; the project's proof passed | sign-off, `make equiv` |
+| spare cells | none | about 1 to 2% of placed standard cells, the whole mix in every cluster | 966 (1.23%) in 46 clusters of 21 | `runs/spare_cells.csv` |
+| reach | none | logic outside the SRAM channels within 25 um; ECO 1's needs and 2 flip-flops within 15 um of the pool's control registers | worst 23.6 um; every kind met, 12 flip-flops | `runs/spare_reach.csv` |
+| spares intact at GDS | none | every planned spare in place, connected as its kind requires | the spare check holds on the final database and netlist | `make spare-check` |
+| placed standard cells, spares apart | 74,842 | at most 76,000 | **77,326, open** | `runs/cell_figures.csv` |
+| worst setup / hold | +7.9 / +12.9 ps | not negative | +4.7 / +9.1 ps | sign-off |
+| logic and clock power, workload, TT | 16.99 mW | at most 17.2 mW, spares reported | 16.97 mW, spares 0.012 mW | sign-off, `runs/power_groups.csv` |
+| clock network power; `clk` buffers | 5.33 mW; 923 | at most 5.6 mW; at most 1,000 | 5.15 mW; **1,077, open** | `runs/power_groups.csv`, `runs/clock_tree.csv` |
+| register clock skew on `clk` | 30.4 ps | within 30 ps | 27.8 ps | sign-off |
+| SLVT share | 5.7% | at most 7% | 4.6% | SLVT check |
+| hold buffers to scan inputs only; delay cells outside hold | 319; 0 | at most 1,000; 0 | 361; 0 | `runs/cell_figures.csv` |
+| flip-flops held at a constant | 2, listed | each listed, spares as spares | 2 listed; 46 spare flip-flops apart | `runs/cell_figures.csv` |
+| drain stage spread | 31.4 ps | within 70 ps | 30.6 ps | `runs/stage_slack.csv` |
+| static IR drop | 1.13% | within 3% per rail | VDD 1.14%, VSS 1.07% | sign-off |
+| coverage; mutants | 99.2% / 98.4%; 27 of 30, 18 of 20 | the bars; survivors answered | 99.25% / 98.43%; 27 of 30, 18 of 20 | sign-off, `runs/mutants.rst` |
+| outline, pins, constraints, floorplan | release 1.1's | unchanged; die area goal passes | unchanged; goal passed | sign-off `goals` |
+| CI | 21 steps, about 27 min | spare check and faults in, about 30 min | 14 steps, 27 min 23 s with four threads beside the release run; the flow step now builds to GDS (+1 min) and the nine ECO steps left with the ECO | `.ci/run` |
 
-Targets of release 1.1, each measured by the project's scripts in run r3:
-
-| Figure | Release 1.0 | Target | Release 1.1 | Source |
-|---|---|---|---|---|
-| hold buffers that drive only scan inputs | 8,531 | at most 1,000 | 319 | `runs/cell_figures.csv` |
-| placed standard cells, without filler, decap and tap | 85,573 | at most 78,000 | 74,756 | sign-off, `runs/cell_figures.csv` |
-| logic and clock power on the workload at TT | 19.12 mW | at most 17.2 mW | 16.99 mW | sign-off, `runs/power_groups.csv` |
-| clock network power on the workload at TT | 6.62 mW | at most 5.6 mW | 5.33 mW | sign-off |
-| SLVT share of placed cells | 11.1% | no higher | 5.7% | `make signoff` (SLVT check) |
-| delay cells placed by repair other than hold | 229 | 0 | 0 | `runs/cell_figures.csv` |
-| flip-flops held at a constant | 504 | 0, or each listed | 2, each listed with its reason | `runs/cell_figures.csv`, `doc/integration.rst` section Cells |
-
-Setup slack was spent for power: the threshold stage moved 11,982 cells to a
-higher threshold voltage wherever both modes kept a 5 ps margin at both
-corners, which took the worst setup slack at SS from +14.3 to +7.9 ps.
-
-The specification's targets below were measured on release 1.1 in r3.
-Release 1.2 meets each of them too: r5 gave the same timing, power, IR drop,
-SLVT share, drain stage balance and port skew, with 67,620 cells synthesized
-from the patched copy (a reference for equivalence only, since the ECO layout
-is not built from it) and 74,842 placed, and one `clk` chain of 1,122 that now
-holds the unit-walk flip-flop.
+The specification's targets, measured on release 1.3 in run r7:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +7.9 ps, hold +12.2 ps, both modes, SS/TT/FF | r3 |
-| APB clock | 200 MHz, asynchronous | met; every crossing verified under its scheme, none under `other` | r3 |
-| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | r3 (sdc) |
-| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port-register skew on `clk` 8.2 ps in `func` (limit 33.7) | r3 |
-| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns (41,416 x columns) | bench `+test=workload`, r3 |
-| Cells | about 80,000 | 66,774 synthesized, 74,756 placed | r3 |
-| SLVT share | at most 28% | 5.7% of placed cells | project checks, r3 |
-| Static IR drop | 3% per rail | VDD 1.13%, VSS 1.07% (SRAMs at 3 mW each, estimate) | r3 |
-| Outline | L-shaped, fixed at RTL freeze | die 246.240 x 209.520 um, notch from (125.280, 106.920), fixed in the floorplan settings and held by the design check and the limits | r3 |
-| Starting utilization | 63% over the L | 63.0% at RTL freeze, 62.4% on the release 1.1 netlist | design check, r3 |
+| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +4.7 ps, hold +9.1 ps, both modes, SS/TT/FF | r7 |
+| APB clock | 200 MHz, asynchronous | met; every crossing verified under its scheme, none under `other` | r7 |
+| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | r7 (sdc) |
+| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port-register skew on `clk` 8.8 ps in `func` (limit 33.7) | r7 |
+| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns; zero-weight run 5,450 | bench, r7 |
+| Cells | about 80,000 | 67,620 synthesized, 78,292 placed with 966 spares | r7 |
+| SLVT share | at most 28% | 4.6% of placed cells | project checks, r7 |
+| Static IR drop | 3% per rail | VDD 1.14%, VSS 1.07% (SRAMs at 3 mW each, estimate) | r7 |
+| Outline | L-shaped, fixed at RTL freeze | die 246.240 x 209.520 um, notch from (125.280, 106.920), fixed in the floorplan settings and held by the design check and the limits | r7 |
 | Drain latency | at most 11 cycles | 7 | specification, RTL assertion |
-| Drain stage balance | worst slacks within 70 ps | spread 31.4 ps | `runs/stage_slack.csv` |
-| Scan | 16 chains, balanced per clock | 15 `clk` chains of 1,121 or 1,122, one `pclk` chain of 93 | design check, scan shift simulation |
-| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | r3, design check |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2%, 98.4%; 27 of 30, 19 of 20 | r3 |
-| Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, r3 |
+| Drain stage balance | worst slacks within 70 ps | spread 30.6 ps | `runs/stage_slack.csv` |
+| Clock tree | skew within 30 ps | 27.8 ps at the registers, 35.7 ps of clock-pin slew at TT | r7 |
+| Scan | 16 chains, balanced per clock | 15 `clk` chains of 1,124 or 1,125 with the spare flip-flops, one `pclk` chain of 93 | design check, scan shift simulation |
+| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | r7, route gate |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.25%, 98.43%; 27 of 30, 18 of 20 | r7 |
+| Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, r7 |
 
 ## Closed and open
 
-Closed on the release 1.2 layout (ECO 1, runs r5 and r6): sign-off of its own
-configuration with every check that the base has, `frozen` against release
-1.1's routed layout and the ECO's goals; the patched bench with the new runs
-(`+test=zero_mean` and `+test=zero_cycles`), coverage and mutants on the
-patched copy; and the project's checks on the ECO layout (drain stage
-balance, clone record, clock reports, design and scan check, SLVT share,
-chains traced and shifted, four-state reset, equivalence of the ECO's
-netlists with the patched RTL, power groups), each with its planted fault.
-Every target of ECO 1 is met.
-
-Closed on the release 1.1 layout: function (bench, coverage, mutants, gate
-simulation), logic (equivalence and RTL checks of sign-off, structure,
-crossings), timing in `func` and `shift` at SS, TT and FF with extracted
-parasitics and 5% OCV, clocks, electrical rules, placement, routing, grid,
-power, IR drop, DRC and LVS; the project's drain stage balance, clone record,
-clock reports, SLVT share, floorplan and scan design check, scan shift
-simulation, four-state reset simulation, counter proof, result ring and array
-enable checks, equivalence of the synthesized and routed netlists with the
-RTL, and the views check with the standalone constraints. Every target of
-release 1.1 is met. `signoff/pending` holds no row.
+Closed on the release 1.3 layout (r7, and r8 under the release bars):
+function (bench with the zero-weight runs, coverage, mutants, gate
+simulation), logic (equivalence and RTL checks of sign-off with the spares in
+place, structure, crossings), timing in `func` and `shift` at SS, TT and FF
+with extracted parasitics and 5% OCV, clocks, electrical rules, placement,
+routing, grid, power, IR drop, DRC and LVS; the goals, among them logic and
+clock power and the zero-weight cycles; and the project's checks: spare
+check with its three planted faults, drain stage balance, clone record, clock
+reports, SLVT share, floorplan and scan design check, scan shift simulation,
+four-state reset simulation, counter proof, result ring and array enable
+checks, equivalence of the synthesized and routed netlists with the RTL, and
+the views check. The register clock skew is back within the tree's 30 ps
+bound (27.8 ps), and two make calls at once in one build folder no longer
+collide (`runs/release_1_3.rst`, section Concurrent make calls).
+`signoff/pending` holds no row.
 
 Open:
 
+- Placed standard cells without the spares: 77,326 against the target of
+  76,000. The growth over release 1.2 is in hold buffers (5,171 against
+  3,584), most of them on the array's neighbour-to-neighbour paths, whose
+  registers now fall under more and smaller clock leaves, and in the clock
+  tree. Confining setup repair at global routing saved 121 cells (taken), and
+  a hold margin of 8 ps for 15 at global routing saved 388 more but left the
+  flow's hold slack at 7.5 ps (t5, not taken).
+- `clk` tree buffers: 1,077 against the target of 1,000 (923 in release 1.2).
+  Moving the spare flip-flops off the ungated root took the tree from 1,183 to
+  1,077 buffers; a skew bound of 45 ps gave 916 buffers but 39.6 ps of routed
+  register spread (t4); clusters of up to 40 sinks within 50 um gave 821
+  buffers but 41.2 ps of skew at the tree stage. Each of the cheaper trees
+  breaks the specification's 30 ps skew bound, which limits the count. The
+  clock network's power, 5.15 mW, is within its 5.6 mW target.
 - The block is smaller than the specification's estimate of about 80,000
-  cells: 66,774 synthesized at `COLUMNS` = 8. The 10 columns whose
-  count (76,039) comes nearest 80,000 were not built, because no legal layer is
-  wider than eight pixels and tiles never cross a row, so columns 8 and 9 would
-  never hold a pixel (`runs/synthesis_first.rst`).
+  cells: 67,620 synthesized at `COLUMNS` = 8. The 10 columns whose count
+  comes nearest 80,000 were not built, because no legal layer is wider than
+  eight pixels and tiles never cross a row, so columns 8 and 9 would never
+  hold a pixel (`runs/synthesis_first.rst`).
 - SRAM timing and power rest on the kit's typical-only views and the 3 mW
   estimate for each macro, so those figures are estimates. No chip-level
   router or flat chip timing has used the hand-off views.
 
 Known weaknesses, none of which fails a check:
 
-- ECO 1 raised the clock skew at the registers from 23.1 to 30.4 ps: the
-  unit-walk flip-flop stands 28 um from its leaf clock buffer, beside the
-  weight register whose multiplier path it shares (`runs/release_1_2.rst`).
-- Two make calls at once in one build folder can collide on a content stamp:
-  r6's first `make eco-views`, started beside `make signoff`, stopped at once
-  and passed when run again alone.
-- On the patched copy, control mutant 110 (the quotient not cleared before a
-  division) survives; the 16 division steps overwrite every bit of it, so it
-  changes no output (`runs/mutants.rst`). The control mutants stand at 18 of
-  20 against release 1.1's 19 of 20.
-
-- Four mutants survive sign-off's own mutant check, which passes both bars.
+- The worst setup slack is +4.7 ps at SS, against +7.9 ps in release 1.2; the
+  threshold stage spends slack down to its 5 ps margin, and the skew trim moved
+  four leaf buffers to LVT after it had set its limits.
+- The locked testbench, as ECO 1's bench patch left it, reads its test cases
+  from `build/eco1/src/tests/cases` unless told otherwise, so every bench run
+  in `design.json` and the inside checks pass `+cases=tests/cases`. Run r7's
+  bench still read the old folder, whose cases equal `tests/cases`.
+- The build folder's lock covers the flow stages only: a call that reads the
+  final database (sign-off, views) is not stopped while another call rebuilds
+  it.
+- Five mutants survive sign-off's own mutant check, which passes both bars.
   They are answered in `runs/mutants.rst`: two are caught by the project's
-  checks inside the design, one by the counter proof, and one changes no
+  checks inside the design, one by the counter proof, and two change no
   output.
 - The equivalence of the routed netlist rests on a reset of 16 rounds of both
   clocks before the comparison starts, within the interface's 100 ns minimum,
   because a register clone may power up unlike its origin (`tools/README.rst`).
+  Sign-off's `rtl` check rests 801 of 52,157 compare points, the multipliers'
+  products, on random cycles.
+- The tree builder's result moves by hundreds of buffers with small changes
+  of placement (851 to 1,270 at the tree stage on placements of the same
+  netlist, `runs/release_1_3.rst`), so the tree is judged on each layout
+  anew.
 - The locked limits set `cells` to 160,000. That figure is the ceiling of
   sign-off's size check, set at twice the block's estimate because synthesis
   settings alone move the count by half, and it is not the size target.
-- The worst setup slack is +7.9 ps at SS, against +14.3 ps in release 1.0,
-  because the threshold stage spends slack down to its 5 ps margin.
-- The threshold stage left one end, `u_requant.g_lane[1].u_lane.total_q[43]`,
-  0.07 ps under its 5 ps margin in the flow's own timing, because the change
-  came from cells farther away than the stage looks (`flow/threshold.tcl`).
-- The `pclk` tree's insertion rose from 182 to 269 ps at SS with the x8 leaf
-  buffers, which costs the 200 MHz APB clock nothing but moves its port
-  budgets with the tree.
 
 RTL freeze: the RTL was frozen at commit `ceae3ce`, with the outline above and
 63.0% starting utilization over the L-shaped core of three quarters of
-120.960 x 102.600 um (37,231.5 um2). Two RTL changes followed. In `179bade`,
+120.960 x 102.600 um (37,231.5 um2). Three RTL changes followed. In `179bade`,
 for a reason from the sign-off crossing report, the core reset synchronizer's
 scan bypass became a kept and-or cell, because synthesis had built it with a
 redundant term that kept `rst_n` connected to the reset tree. In `709d53b`,
 for a reason from the cell record of release 1.0, the reserved bits of the
 layer descriptors and of the score word lost their registers, which had been
-held at 0 by 503 tie cells. `rtl/` is now locked at release 1.1's files, and
-ECO 1 changes the pool only through `eco/rtl.patch`. The block has one level, so flat timing across a
+held at 0 by 503 tie cells. In `50b67c3`, ECO 1 of release 1.2 entered the
+pool's RTL and the bench (specification, section Output pool). `rtl/` and `tb/`
+are locked at these files. The block has one level, so flat timing across a
 hierarchy does not arise.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan and clocking.
+- `doc/specification.rst`: the specification, with floorplan, clocking and the spare cells.
 - `doc/interface.rst`: ports, registers, packet and score formats, resets.
 - `doc/design_review.rst`: review findings and what covers each.
-- `doc/integration.rst`: notes for chip integration, the hand-off views, and where the cells and the clock go.
+- `doc/integration.rst`: notes for chip integration, the hand-off views, and where the cells, the clock and the spares go.
 - `runs/`: the run table (`runs/runs.rst`), a record of each run that decided
-  something, and the tables of the release layout (`runs/tables.rst`), among
-  them the clone list (`runs/clones.csv`) and the drain stage slacks
-  (`runs/stage_slack.csv`).
-- `eco/`: the patches of ECO 1 (RTL, model, bench), its make includes and its
-  design description; `runs/release_1_2.rst` records it, and `runs/eco1/`
-  holds the tables of the ECO layout.
+  something and of each release, and the tables of the release layout
+  (`runs/tables.rst`), among them the spare cells (`runs/spare_cells.csv`,
+  `runs/spare_reach.csv`). `runs/eco1/` holds release 1.2's ECO tables.
 - `tools/README.rst`: which program runs each step, and their versions.
 
 ## Building
@@ -206,18 +202,19 @@ The project needs the installed synthesis, layout, simulation and equivalence
 programs named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3
 and the sign-off command `signoff`, with the ASAP7 platform under `$FLOW_HOME`.
 `build/` may be a link to a folder outside the checkout; every result is
-rebuilt from committed files.
+rebuilt from committed files. Flow stages take a lock on the build folder, so a
+second make call that would start a stage while another runs one stops with a
+message; content stamps are written through private temporary files.
 
 The test command is `make ci`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow through detailed routing; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; then ECO 1: the patched copy and its bench, the ECO stage, early sign-off of the ECO layout, its route gate, design check, chains, planted faults and equivalence with the patched RTL |
-| `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` (release 1.1's layout) |
-| `make eco` | ECO 1 on the routed release 1.1 database, to merged GDS in `build/eco1/` (`make eco-source` and `make eco-synth` build the patched copy and its reference netlist) |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff run` of `signoff/oatmeal_vqa.toml` and of `signoff/oatmeal_vqa_eco1.toml`, one after the other, and the project's own checks on both layouts; `SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
-| `make eco-views` | the hand-off views of release 1.2, from the ECO layout, each checked as `make views` checks release 1.1's |
-| `make eco-pictures` | `doc/layout_eco1.png` from the ECO layout |
+| `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow to the final database and GDS; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; the spare check and its planted faults |
+| `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff run` of `signoff/oatmeal_vqa.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
+| `make spare-check` | the spare check on the final layout, writing `runs/spare_cells.csv` and `runs/spare_reach.csv` |
+| `make spare-faults` | the spare check seen failing on a spare moved, a spare gate with a loaded output and a spare removed |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, standalone SDCs of both modes per corner, each checked |
 | `make views-faults` | the views check seen failing on standalone constraints with one port delay moved |
 | `make pictures` | `doc/layout.png` and `doc/layout_clock.png` from the final layout |
