@@ -551,7 +551,10 @@ Open
   smaller leaves, and the clock tree (1,095 buffers against 951). Confining
   setup repair at global routing saved 121 cells and was taken; a hold margin
   of 8 ps at global routing saved 388 more but left 7.5 ps of hold in the
-  flow (t5) and was not taken.
+  flow (t5) and was not taken; leaving hold repair out of the tree stage, run
+  on r7's placement after r8 (t6), saved 219 and kept 2,170 hold buffers
+  before array registers. Those real misses of the array's neighbour paths
+  under this tree limit the count; the best figure, t5's, is 76,938.
 - ``clk`` tree buffers: 1,077 against at most 1,000. Three attempts are
   above: spare flip-flops off the root (1,183 to 1,077, taken), a 45 ps
   bound (916 buffers, 39.6 ps of routed spread) and larger clusters (821

@@ -268,6 +268,17 @@ given.
      - not read
      - not read
      - 77,904 cells
+   * - t6
+     - the r7 layout's placement with no hold repair at the tree stage, hold
+       left to the routed stages
+     - final
+     - +3.0 (flow)
+     - 0
+     - +13.5 (flow)
+     - not read
+     - not read
+     - 78,073 cells; hold buffers before array registers 2,170 (2,173 in
+       r7)
    * - s1
      - sign-off's ``equiv``, ``rtl`` and ``structure`` alone on the first
        netlist with spares (the t1 layout after its tree, written as DEF)

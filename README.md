@@ -123,9 +123,13 @@ Open:
   76,000. The growth over release 1.2 is in hold buffers (5,171 against
   3,584), most of them on the array's neighbour-to-neighbour paths, whose
   registers now fall under more and smaller clock leaves, and in the clock
-  tree. Confining setup repair at global routing saved 121 cells (taken), and
-  a hold margin of 8 ps for 15 at global routing saved 388 more but left the
-  flow's hold slack at 7.5 ps (t5, not taken).
+  tree. Three attempts missed: confining setup repair at global routing saved
+  121 cells (taken); a hold margin of 8 ps for 15 at global routing saved 388
+  more but left the flow's hold slack at 7.5 ps (t5, not taken); leaving hold
+  repair out of the tree stage saved 219 (t6, after the release run, not
+  taken). In each, about 2,170 hold buffers stand before array registers, so
+  the array's hold misses under this tree are what limits the count; the
+  best figure, t5's, is 76,938.
 - `clk` tree buffers: 1,077 against the target of 1,000 (923 in release 1.2).
   Moving the spare flip-flops off the ungated root took the tree from 1,183 to
   1,077 buffers; a skew bound of 45 ps gave 916 buffers but 39.6 ps of routed
