@@ -45,6 +45,16 @@ signoff_step() {
   verdict "$log_dir/$name.verdict"
 }
 
+# free space first: the flow's databases, the sign-off runs and the checks' work folders take about 5 GB
+# in build/ (CI dry runs of release 1.3), and a full disk fails them halfway with no verdict
+need_gb=${CI_MIN_FREE_GB:-10}
+free_gb=$(df -Pk build/ | awk 'NR == 2 { print int($4 / 1048576) }')
+echo "free space in build/: ${free_gb} GB (needs ${need_gb} GB)"
+if [ -z "$free_gb" ] || [ "$free_gb" -lt "$need_gb" ]; then
+  echo "FAIL disk: ${free_gb:-unknown} GB free in build/, below the ${need_gb} GB that a CI run takes; nothing was run"
+  exit 1
+fi
+
 step model make -f model/model.mk model-test
 step formal_counter make formal-counter
 step inside_check make inside-check
@@ -61,5 +71,5 @@ step spare_check make spare-check
 step spare_faults make spare-faults
 
 echo "failed steps: ${failures[*]:-none}; open steps listed in signoff/pending: $open"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed; build/ holds $(du -sh build/ | cut -f1), $(df -Ph build/ | awk 'NR == 2 { print $4 }') free"
 [ "$failed" -eq 0 ]
