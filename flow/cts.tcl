@@ -41,6 +41,31 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 
+# each processing element has two clock gates, one for its operands, product and accumulator and one for its
+# drain register, which copies the accumulator through one inverter. Placed apart, the two gates fell under
+# different branches of the tree, and the copy's launch and capture clocks then shared only the trunk: the 5%
+# derates on the rest of both branches took about 15 ps from a hold slack of about 30, and hold repair padded
+# about half of the 2,048 drain inputs. The drain gate now stands beside the compute gate, so the tree builder
+# puts both on one leaf and the copy's clocks part only below the gates
+set gate_pairs 0
+set compute_gates [dict create]
+set drain_gates [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*u_pe)\.u_(compute|drain)_gate\.u_cell$} [$inst getName] -> element kind]} {
+    dict set ${kind}_gates $element $inst
+  }
+}
+if {[dict size $compute_gates] == 0 || [lsort [dict keys $compute_gates]] ne [lsort [dict keys $drain_gates]]} {
+  error "the processing elements' compute and drain clock gates do not pair up"
+}
+dict for {element compute} $compute_gates {
+  lassign [$compute getLocation] x y
+  [dict get $drain_gates $element] setLocation [expr {$x + [[$compute getMaster] getWidth]}] $y
+  incr gate_pairs
+}
+detailed_placement
+puts "clock gates paired beside their processing elements' compute gates: $gate_pairs"
+
 spare_flops_touch 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew

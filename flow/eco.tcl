@@ -10,7 +10,8 @@ proc extract {} {
 extract
 report_stage 5_4_eco_before
 
-# slew, setup and hold on the extracted wires; new and resized cells are rerouted
+# slew, setup and hold on the extracted wires, with the port budgets tightened; new and resized cells are rerouted
+tighten_port_budgets $eco_port_margin
 global_route -start_incremental
 repair_design -case_ports -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -28,10 +29,11 @@ balance_drain_stages $reports/5_4_eco.drain.txt
 
 # register clock skew on clk: the tree builder spends its skew bound on its own routing reserve, so the routed tree
 # can end just over the specification's 30 ps. The leaf buffer of the latest register, or the buffer above it, moves
-# from RVT to LVT, which keeps its footprint and its wires, until the registers lie within the trim's aim
+# from RVT to LVT, which keeps its footprint and its wires, until the registers lie within the trim's aim; where a
+# clock gate drives the latest register itself, the gate is the cell that moves
 set skew_aim 27.0
 set out [open $reports/5_4_eco.skew.txt w]
-for {set round 0} {$round <= 12} {incr round} {
+for {set round 0} {$round <= 40} {incr round} {
   set early ""
   set late ""
   foreach pin [get_pins -hierarchical */CLK] {
@@ -60,10 +62,12 @@ for {set round 0} {$round <= 12} {incr round} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF\w+_ASAP7_75t_)(R|L)$} [[$driver getMaster] getName] -> base vt]} break
+    if {$driver eq "" || ![regexp {^((BUF|ICG)\w+_ASAP7_75t_)(R|L)$} [[$driver getMaster] getName] -> base kind vt]} break
     if {$vt eq "R"} {
       replace_cell [sta::db_to_sta_inst $driver] [get_lib_cells */${base}L]
       set swapped [$driver getName]
+    } elseif {$kind eq "ICG"} {
+      set net [[$driver findITerm CLK] getNet]
     } else {
       set net [[$driver findITerm A] getNet]
     }

@@ -73,9 +73,11 @@ set clock_max_skew 30
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 # leaf clusters are driven by x8 buffers, which draw about 60% of the x12f's internal power at these loads, and a
-# register clock slew of up to 60 ps lets each of them take more sinks
+# register clock slew of up to 75 ps lets each of them take more sinks. On one placement, with the compute and
+# drain gates paired, the tree took 1,108 buffers at 60 ps, 1,035 at 70 ps and 781 at 75 ps; at 80 ps it took 961
+# with 38 ps of skew. x10 leaves at 70 ps took 942, but the clock network then drew 6.28 mW against 5.15
 set clock_leaf_buffer BUFx8_ASAP7_75t_R
-set clock_max_slew 60
+set clock_max_slew 75
 set macro_clock_gate ICGx5_ASAP7_75t_R
 
 # repair
@@ -92,6 +94,11 @@ set eco_hold_margin 0
 set eco_shift_hold_margin 5
 # the last rerouting moves setup by a few ps, and nothing after it can mend setup
 set eco_setup_margin 5
+# port paths: on one layout sign-off's timer read the slowest input path, through the port's delay cell and a long
+# wire, 11.6 ps below the flow's after routing, 4.3 ps of it in the latency of the register that the port budgets
+# follow, where register-to-register paths agreed within a few ps. The routed repairs and the threshold stage
+# therefore time every late port budget this much tighter
+set eco_port_margin 12
 
 # filler
 set fill_masters {}
@@ -167,6 +174,28 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   spare_flops_touch 1
   set_dont_use $::hold_cells
+}
+
+# every late input and output delay of the current constraints grows by margin; the constraints are written out
+# and their late port delays read back, so that each keeps its clock and reference pin
+proc tighten_port_budgets {margin} {
+  global results
+  set file $results/port_budgets.sdc
+  write_sdc $file
+  set in [open $file]
+  set text [read $in]
+  close $in
+  file delete $file
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^set_(input|output)_delay (\S+) (.* -max .*)$} $line -> kind value rest]} continue
+    eval [list set_${kind}_delay [expr {$value + $margin}]] $rest
+    incr count
+  }
+  if {$count == 0} {
+    error "no late port delay found to tighten"
+  }
+  puts "late port budgets tightened by $margin ps: $count port delays"
 }
 
 proc save_stage {stage {with_def 0}} {

@@ -6,6 +6,7 @@ load_stage 5_4_eco
 # the first mode that is named drops the default one, so the functional constraints are read again under their own
 read_sdc -mode func $func_sdc
 set_propagated_clock [all_clocks]
+tighten_port_budgets $eco_port_margin
 set_mode shift
 dict for {corner tag} $corner_tags {
   set libraries $macro_masters
