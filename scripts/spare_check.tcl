@@ -262,7 +262,9 @@ proc scan_loads {net} {
   return [list $reached $other]
 }
 
-# the leaf clock buffer of a clock pin and the clock gates between it and port clk, or a reason
+# the leaf driver of a clock pin and the clock gates between it and port clk, or a reason. The leaf driver is a clock
+# tree buffer, or a clock gate whose branch the tree builder left without a buffer, so that the gate drives its
+# registers itself; either way the path reaches port clk through at least one clock tree buffer
 proc clock_path {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -274,6 +276,7 @@ proc clock_path {iterm} {
   set leaf ""
   set gates {}
   set inverted 0
+  set buffers 0
   for {set depth 0} {$depth < 64} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
@@ -283,6 +286,9 @@ proc clock_path {iterm} {
       }
       if {$inverted % 2} {
         return [list $leaf $gates "CLK traces to port clk through $inverted inverters"]
+      }
+      if {$buffers == 0} {
+        return [list $leaf $gates "CLK traces to port clk through no clock tree buffer"]
       }
       return [list $leaf $gates ""]
     }
@@ -299,12 +305,15 @@ proc clock_path {iterm} {
     set name [plain_name [$inst getName]]
     set master [[$inst getMaster] getName]
     if {$leaf eq ""} {
-      if {![regexp {^(BUF|INV|CKINV)} $master] || ![regexp {^clk(buf|inv)_} $name]} {
-        return [list "" "" "CLK is driven by $name ($master), not by a clock tree buffer"]
+      if {![string match ICG* $master] && (![regexp {^(BUF|INV|CKINV)} $master] || ![regexp {^clk(buf|inv)_} $name])} {
+        return [list "" "" "CLK is driven by $name ($master), neither a clock tree buffer nor a clock gate"]
       }
       set leaf $name
     }
     if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      if {[regexp {^clk(buf|inv)_} $name]} {
+        incr buffers
+      }
       if {[regexp {^(INV|CKINV)} $master]} {
         incr inverted
       }
