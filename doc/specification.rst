@@ -654,25 +654,41 @@ Clock tree
 
 ``clk`` has one tree from the south pin, built with BUFx4, BUFx8 and BUFx12f
 buffers under a skew bound of 30 ps, and its wires are estimated on M5. The
-tree builder is asked for BUFx8 leaf drivers (681 of the 732 ``clk`` leaves in
-release 1.3, the rest BUFx12f and BUFx4), and the tree aims at a register
-clock slew of 60 ps, so that a leaf takes about 23 registers. The BUFx12f draws about 1.7
-times the internal power of the BUFx8 at these loads, and leaves of x12f
-buffers made up half of an earlier tree's power. The
-SRAM clock pins are taken off the net while the tree is built, so that the
-tree builder does not give them a macro tree of their own, and are joined to
-the register tree afterwards. Each SRAM wrapper's clock gate is the strongest
-ICG cell and stands beside its macro's clock pin. The broadcast registers
-(array enable, wave bits, drain selects, row biases) are cloned from placed
-timing before the tree is built, so the tree reaches each clone near its
-loads. ``pclk`` has its own tree.
+tree builder is asked for BUFx8 leaf drivers and aims at a register clock
+slew of 75 ps at the slow corner, so that a leaf takes more registers. The
+BUFx12f draws about 1.7 times the internal power of the BUFx8 at these loads,
+and leaves of x12f buffers made up half of an earlier tree's power. On the
+release 1.3 placement the tree took 1,108 buffers at a 60 ps aim, 1,035 at
+70 ps and 781 at 75 ps (80 ps gave 961 with 38 ps of skew); x10 leaf drivers
+took 942 at 70 ps, but the clock network then drew 6.28 mW against 5.15. At
+the typical corner, where sign-off bounds the clock-pin slew at 60 ps, the
+slowest register pin reads about 47 ps. The SRAM clock pins are taken off the
+net while the tree is built, so that the tree builder does not give them a
+macro tree of their own, and are joined to the register tree afterwards. Each
+SRAM wrapper's clock gate is the strongest ICG cell and stands beside its
+macro's clock pin. The broadcast registers (array enable, wave bits, drain
+selects, row biases) are cloned from placed timing before the tree is built,
+so the tree reaches each clone near its loads. ``pclk`` has its own tree.
+
+Each processing element has two clock gates: one for its operands, product
+and accumulator, and one for its drain register, which copies the
+accumulator through a single inverter. Placed by the placer near their own
+registers, the two gates fell under different branches of the tree, so the
+copy's launch and capture clocks shared little more than the trunk; the 5%
+early and late derates on the rest of both branches then took about 15 ps
+from a hold slack of about 30 ps, and hold repair padded about half of the
+2,048 drain inputs. Before the tree is built, each element's drain gate is
+therefore placed beside its compute gate, so that the tree builder hangs both
+on one leaf and the copy's clocks part only below the gates. On the release
+1.3 placement this took the hold buffers from 5,171 to 3,917 and the
+register skew at the tree stage from 29.9 to 20.6 ps.
 
 The builder's bound includes a reserve that it keeps for routing, and that
 reserve takes up the whole 30 ps, so a routed tree can end just over it.
-After routing, the ECO stage therefore moves the leaf buffer of the latest
-register from RVT to LVT, which keeps its footprint and wires, until the
-extracted register arrivals lie within 27 ps (four leaf buffers in release
-1.3).
+After routing, the ECO stage therefore moves the driver of the latest
+register, its leaf buffer or, where a clock gate drives it directly, the
+gate, from RVT to LVT, which keeps its footprint and wires, until the
+extracted register arrivals lie within 27 ps.
 
 Spare cells
 ===========

@@ -9,64 +9,46 @@ change and wrote the test cases again, identical to the ECO copy's. The flow,
 constraints, floorplan and outline are release 1.1's, apart from the spare
 stage and the changes listed under Closure.
 
-Release 1.3 is commit ``adae6dd``. Run r8, on a clean checkout of it with eight
-threads, ran ``make final`` (5 minutes 43 seconds), then ``make signoff
-SIGNOFF_FLAGS=--release`` (55 minutes 22 seconds), which ran the sign-off and
-then the project's own checks and ended with exit status 0, then ``make
-views`` (9 minutes 43 seconds). The verdict was SIGNOFF PASS under the release bars:
-29 checks passed and five had nothing to judge (frozen, antenna, rebuilt,
-levels, faults), and the record check compared 21 figures with r7's
-``runs/signoff.csv`` and passed. Every project check passed, and every table
-that they wrote in ``runs/`` equals the committed one byte for byte. ``make
-final`` rebuilt r7's layout byte for byte (SHA-256):
+The release run, r10, is ``make final``, ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make views`` on a clean checkout of the
+release commit with eight threads; its result is recorded here once made.
 
-- ``5_5_threshold.odb``:
-  ``7d987a0b477e0d6dcb9e071461f59da1f05d9ad276a3db78d066721191552987``
-- ``6_final.def``:
-  ``8a82e4dfe3d56b9db22865078a9a26977eb8fccb2a91e909f566416be7207ea4``
-- ``6_final.v``:
-  ``af5d3daa35e1871cd5926be9594d8445608bf6a18942592ed0e3ce5bf920d78f``
-
-``make views`` built every hand-off view from that layout and passed every
-check (``views check: every view passed``): 1,980 port slacks compared with the
-project's constraints in both modes at every corner, largest difference
-0.0015 ps, and the largest ``clk`` insertion 414, 292 and 224 ps at SS, TT and
-FF (424, 299 and 228 ps in release 1.1).
-
-A CI dry run of ``.ci/run`` from a fresh clone of ``adae6dd`` with an empty
-home folder passed 14 of 14 steps in 27 minutes 23 seconds with four threads,
-beside r8. The flow step now builds to the final database and GDS (460 s),
-and the spare check (4 s) and its planted faults (16 s) are new steps; the
-nine ECO 1 steps left with the ECO.
-
-Run r7, ``make signoff SIGNOFF_FLAGS=--record`` on ``8649581`` with eight
-threads (53 minutes), gave SIGNOFF PASS with 28 checks passed and six with
+Run r9, ``make signoff SIGNOFF_FLAGS=--record`` on ``a28f777`` with eight
+threads (about 54 minutes for the sign-off and 59 with the project checks),
+gave SIGNOFF PASS with 28 checks passed and six with
 nothing to judge (frozen, antenna, rebuilt, levels, faults, record) and wrote
-``runs/signoff.csv``; every project check passed, and every table in ``runs/``
-comes from it. Its bench read the test cases from a release 1.2 build folder
-(``build/eco1/src/tests/cases``, the locked testbench's default, identical to
-``tests/cases`` by ``diff -r``); from ``3cd66b9`` on, every bench run names
-``+cases=tests/cases``.
+``runs/signoff.csv``; every project check passed, and every table in
+``runs/`` comes from it. ``a28f777`` builds the layout of run t14 byte for
+byte (``6_final.def`` SHA-256 ``52890724a9d17d62...``).
 
-Lines from the sign-off report of r8::
+An earlier build of release 1.3, commit ``adae6dd`` (runs r7 and r8), passed
+sign-off under the release bars with two targets open: 77,326 placed cells
+without spares and 1,077 ``clk`` tree buffers. Its landing failed in CI, where
+the disk filled four steps in (``No space left on device``), not on a check;
+CI now checks for 10 GB of free space in ``build/`` before its first step.
+The closure work under Closure, runs t7 to t14, met both targets and is the
+difference between ``adae6dd`` and this release. r7's and r8's figures stay in
+``runs/runs.rst``.
+
+Lines from the sign-off report of r9::
 
   PASS  lock         3 of 3 items passed, 0 s
-  PASS  slack        36 of 36 items passed, 612 s
-  PASS  power        4 of 4 items passed, 1346 s
-  PASS  clocks       16 of 16 items passed, 1665 s
-  PASS  equiv        6 of 6 items passed, 1776 s
-  PASS  rtl          7 of 7 items passed, 1918 s
-  PASS  drc          3 of 3 items passed, 2854 s
-  PASS  mutants      2 of 2 items passed, 3000 s
+  PASS  slack        36 of 36 items passed, 487 s
+  PASS  power        4 of 4 items passed, 1637 s
+  PASS  clocks       16 of 16 items passed, 1711 s
+  PASS  equiv        6 of 6 items passed, 1826 s
+  PASS  rtl          7 of 7 items passed, 2505 s
+  PASS  drc          3 of 3 items passed, 3006 s
+  PASS  mutants      2 of 2 items passed, 3221 s
   PASS  goals        7 of 7 items passed, 0 s
-  PASS  record       21 of 21 items passed, 0 s
-  SIGNOFF PASS oatmeal_vqa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS oatmeal_vqa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Targets
 -------
 
-Release 1.2's figures come from its runs r5 and r6; release 1.3's from r7,
-and the sign-off row from r8.
+Release 1.2's figures come from its runs r5 and r6; release 1.3's from r9,
+and the sign-off row from r10.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +62,9 @@ and the sign-off row from r8.
      - SIGNOFF PASS under the release bars, both configurations
      - SIGNOFF PASS under the release bars for ``signoff/oatmeal_vqa.toml``,
        every project check, ``make views`` checked
-     - SIGNOFF PASS under the release bars, 29 passed, record 21 of 21; every project check; views checked
-     - r8
+     - r9 (``--record``): SIGNOFF PASS, 28 passed; every project check. The
+       release bars and the views: run r10
+     - r9, r10
    * - function
      - ECO patches on release 1.1's files
      - ``rtl/`` and ``tb/`` equal the lock; every bench run passes, with
@@ -104,7 +87,7 @@ and the sign-off row from r8.
      - none
      - about 1 to 2% of placed standard cells, every kind of the mix in every
        cluster
-     - 966 in 46 clusters, 1.23% of 78,292; every cluster holds the whole mix
+     - 966 in 46 clusters, 1.27% of 75,938; every cluster holds the whole mix
      - ``runs/spare_cells.csv``
    * - reach
      - none
@@ -124,37 +107,37 @@ and the sign-off row from r8.
    * - placed standard cells, spares apart
      - 74,842
      - at most 76,000
-     - 77,326, **open** (Open, below)
+     - 74,972 (77,326 in r7)
      - ``runs/cell_figures.csv``
    * - worst setup / hold at sign-off
      - +7.9 / +12.9 ps
      - not negative
-     - +4.7 / +9.1 ps
+     - +7.5 / +12.4 ps
      - sign-off
    * - logic and clock power, workload, TT
      - 16.99 mW
      - at most 17.2 mW; the spares' own share reported
-     - 16.97 mW; spares 0.012 mW
+     - 16.48 mW; spares 0.012 mW
      - sign-off ``goals``, ``runs/power_groups.csv``
    * - clock network power; ``clk`` buffers
      - 5.33 mW; 923
      - at most 5.6 mW; at most 1,000
-     - 5.15 mW; 1,077, **open** (Open, below)
+     - 4.76 mW; 781 (1,077 in r7)
      - ``runs/power_groups.csv``, ``runs/clock_tree.csv``
    * - register clock skew on ``clk``
      - 30.4 ps
      - within 30 ps
-     - 27.8 ps
+     - 26.4 ps
      - sign-off ``clock_skew_ns``
    * - SLVT share of placed cells
      - 5.7%
      - at most 7%
-     - 4.6%
+     - 3.9%
      - SLVT check
    * - hold buffers that drive only scan inputs; delay cells outside hold
      - 319; 0
      - at most 1,000; 0
-     - 361; 0
+     - 280; 0
      - ``runs/cell_figures.csv``
    * - flip-flops held at a constant
      - 2, listed
@@ -166,12 +149,12 @@ and the sign-off row from r8.
    * - drain stage spread
      - 31.4 ps
      - within 70 ps
-     - 30.6 ps
+     - 28.9 ps
      - ``runs/stage_slack.csv``
    * - static IR drop
      - 1.13%
      - within 3% per rail
-     - VDD 1.14%, VSS 1.07%
+     - VDD 1.14%, VSS 1.06%
      - sign-off ``ir``
    * - coverage; mutants
      - 99.2% / 98.4%; 27 of 30, 18 of 20
@@ -188,7 +171,8 @@ and the sign-off row from r8.
    * - CI
      - 21 steps, about 27 min
      - spare check and its planted faults in; within about 30 min
-     - 14 steps, 27 min 23 s with four threads beside the release run; the flow step now builds to GDS (+1 min) and the nine ECO steps left with the ECO
+     - 14 steps and a free-space check; a dry run on ``af9ec68`` stopped at the
+       spare check, which ``a28f777`` mended (Closure)
      - ``.ci/run``
 
 
@@ -204,16 +188,16 @@ sequencer, the intake and the APB bridge and registers) and 2 where logic
 would otherwise lie over 22 um from every cluster. Each cluster holds 2
 INVx2, 4 BUFx2, 2 NAND2x1, 2 NOR2x1, 3 AND2x2, 1 OR2x2, 1 AO21x1, 1 OA21x2,
 1 AO22x1, 1 XNOR2x2, one SDFHx1, one TIEHIx1 and one TIELOx1, all LVT, in two
-rows of 3.94 and 3.62 um (2.04 um2). The spares take 93.9 um2, 0.74% of the
-12,661 um2 of cell area, and 966 is 1.23% of the 78,292 placed standard
-cells.
+rows of 3.94 and 3.62 um (2.04 um2). The spares take 93.9 um2 of the
+12,467 um2 of cell area (0.75%), and 966 is 1.27% of the 75,938 placed
+standard cells.
 
 Every spare flip-flop takes the clock gate of its nearest gated register and
 is on a ``clk`` chain: the 15 ``clk`` chains hold 1,124 or 1,125 flip-flops
 (1,121 or 1,122 in release 1.1), and the ``pclk`` chain 93. Each flip-flop's
 clock gate, leaf buffer, chain and position are in ``runs/spare_cells.csv``.
 
-Reach (``runs/spare_reach.csv``): 77,323 logic cells, 67,748 of them outside
+Reach (``runs/spare_reach.csv``): 74,969 logic cells, 65,834 of them outside
 the SRAM channels, lie at most 23.62 um from a spare gate or flip-flop (the
 farthest is ``input184``, a port buffer), against 25 um. Within 15 um of the
 pool's 46 control registers stand 12 clusters' worth of spares:
@@ -258,7 +242,7 @@ pool's 46 control registers stand 12 clusters' worth of spares:
      - 6
      - 2
 
-Cost. Power: the spare cells draw 0.0117 mW on the workload at TT
+Cost. Power: the spare cells draw 0.0118 mW on the workload at TT
 (``runs/power_groups.csv``), nearly all of it in the spare flip-flops, whose
 clock gates are mostly off. Timing: the spares carry no signal; what they
 changed is the placement and the clock tree that the flow built around them
@@ -299,16 +283,16 @@ within 25 um of any of its cells:
      - 36
    * - ``u_requant``
      - 86
-     - 171
-     - 84
-     - 84
-     - 126
-     - 42
-     - 42
-     - 42
-     - 42
-     - 42
-     - 42
+     - 172
+     - 86
+     - 86
+     - 129
+     - 43
+     - 43
+     - 43
+     - 43
+     - 43
+     - 43
    * - ``u_act_feed``
      - 27
      - 52
@@ -320,7 +304,7 @@ within 25 um of any of its cells:
      - 12
      - 12
      - 12
-     - 13
+     - 14
    * - ``u_weight_feed``
      - 82
      - 164
@@ -329,15 +313,15 @@ within 25 um of any of its cells:
      - 123
      - 41
      - 41
-     - 40
+     - 41
      - 41
      - 41
      - 41
    * - ``u_act_mem``
      - 20
-     - 37
-     - 17
-     - 16
+     - 36
+     - 18
+     - 18
      - 24
      - 8
      - 8
@@ -346,17 +330,17 @@ within 25 um of any of its cells:
      - 7
      - 10
    * - ``u_weight_mem``
-     - 54
-     - 110
-     - 56
-     - 56
-     - 86
+     - 58
+     - 116
+     - 58
+     - 58
+     - 87
      - 29
      - 29
      - 29
      - 29
-     - 30
-     - 27
+     - 29
+     - 29
    * - ``u_pool``
      - 64
      - 128
@@ -479,6 +463,64 @@ buffers that remain are real misses of the array's neighbour-to-neighbour
 paths, so it was not taken.
 
 
+**Two targets stayed open on that layout, and their common cause was found in
+the array's clock.** With r7's layout, commit ``adae6dd`` (runs r7 and r8 below
+the line in ``runs/runs.rst``), the placed cells without spares (77,326) and
+the ``clk`` tree buffers (1,077) were over their targets. Of its 5,171 hold
+buffers, 1,071 stood before the drain registers of the processing elements,
+which copy the accumulator through one inverter. Each element has two clock
+gates, one for its operands, product and accumulator and one for its drain
+register; the placer put each near its own registers, and the tree builder
+then hung them under different branches of the tree, so that the copy's
+launch and capture clocks shared little more than the trunk. On one such
+copy, at the fast corner with the placement's wires, the launch clock
+reached its register at 168 ps (early) and the capture clock its register at
+206 ps (late), and the 5% early and late derates on the unshared branches
+made about 15 ps of that, against the about 30 ps that clock-to-output, the
+inverter, the hold time and the 8 ps uncertainty leave. Hold repair therefore padded about half of the 2,048 drain inputs,
+and with the 15 ps margin at global routing (3,026 of the hold buffers came
+from that stage) also many that met. The tree stage now places each
+element's drain gate beside its compute gate before the tree is built, so
+that both hang on one leaf (t7): hold buffers 5,171 to 3,917, 1,263 fewer
+placed cells, register skew at the tree stage 29.9 to 20.6 ps, and logic and
+clock power 17.10 mW at sign-off.
+
+**The freed skew paid for a cheaper tree.** With the gates paired, the tree's
+count was tried against its leaf driver and slew aim on the same placement
+(t9 to t13): x8 leaves took 1,108 buffers at 60 ps, 1,035 at 70 ps and 781 at
+75 ps (961 with 38 ps of skew at 80 ps); x10 leaves took 1,034 at 60 ps, 980
+at 65 ps and 942 at 70 ps, but at 70 ps the clock network drew 6.28 mW and
+logic and clock 18.03 mW at sign-off (t12), over both targets. The tree now
+aims at 75 ps with x8 leaves (t13). Sign-off's clocks check bounds the
+clock-pin slew at 60 ps at the typical corner; t13 read 46.5 ps there.
+
+**The skew trim stopped at a clock gate.** t13's routed registers spread over
+30.5 ps, and the trim found no buffer to move: a clock gate drove the latest
+register itself, since the tree builder leaves small gated branches without
+a buffer. The trim now moves such a gate from RVT to LVT as it does a leaf
+buffer; on t13 it moved 20 buffers and 4 gates and the spread fell to
+27.0 ps. The spare check had refused the same kind of leaf for
+``spare26_flop_0``, whose clock gate drives its registers itself; it now
+takes a clock gate as a leaf driver where the path reaches ``clk`` through a
+clock tree buffer, and fails where it does not::
+
+  spare check: spare26_flop_0: CLK traces to port clk through no clock tree buffer
+  spare check: 1 finding
+  spare check: FAIL
+
+(from a scratch copy of the final database in which that gate's clock pin was
+moved onto the ``clk`` port net).
+
+**A port path missed at sign-off that the flow read as met.** On t13 sign-off
+read setup at -6.3 ps from ``patch_tdata[83]`` to the intake's skid
+register, where the flow read +5.3 ps: 4.3 ps of the difference lay in the
+latency of the register that the port budgets follow (each timer picks the
+register nearest its own mean arrival) and 8.3 ps in the input path, a port
+delay cell and a long wire with slews of 100 to 155 ps. Register-to-register
+paths agreed within a few ps. The routed repairs and the threshold stage now
+time every late port budget 12 ps tighter (t14): the repair moved that path's
+buffer to LVT, and sign-off read setup +7.5 ps and hold +12.4 ps.
+
 Concurrent make calls
 ---------------------
 
@@ -506,10 +548,10 @@ alone.
 Checks
 ------
 
-Every project check passed in r7: the spare check, drain stage slacks (spread
-30.6 ps), clone record (51 clones of 16 registers), clock reports in both
+Every project check passed in r9: the spare check, drain stage slacks (spread
+28.9 ps), clone record (51 clones of 16 registers), clock reports in both
 modes at both corners, design and scan check of the floorplan and the final
-database (15 ``clk`` chains of 1,124 or 1,125), SLVT share 4.6%, SRAM power,
+database (15 ``clk`` chains of 1,124 or 1,125), SLVT share 3.9%, SRAM power,
 scan shift simulation of the final netlist (16 chains, 16,955 flip-flops, the
 46 spare flip-flops among them), four-state reset simulation of the RTL and the
 final netlist, counter proof, result ring and array enable checks, equivalence
@@ -544,26 +586,19 @@ layout tool refuses to swap a spare's master (``5ca4a98``).
 Open
 ----
 
-- Placed standard cells without the spares: 77,326 against at most 76,000.
-  The growth over release 1.2 is mostly hold buffers (5,171 against 3,584;
-  2,173 of them before array registers against 939), on the array's
-  neighbour-to-neighbour paths, whose registers now fall under more and
-  smaller leaves, and the clock tree (1,095 buffers against 951). Confining
-  setup repair at global routing saved 121 cells and was taken; a hold margin
-  of 8 ps at global routing saved 388 more but left 7.5 ps of hold in the
-  flow (t5) and was not taken; leaving hold repair out of the tree stage, run
-  on r7's placement after r8 (t6), saved 219 and kept 2,170 hold buffers
-  before array registers. Those real misses of the array's neighbour paths
-  under this tree limit the count; the best figure, t5's, is 76,938.
-- ``clk`` tree buffers: 1,077 against at most 1,000. Three attempts are
-  above: spare flip-flops off the root (1,183 to 1,077, taken), a 45 ps
-  bound (916 buffers, 39.6 ps of routed spread) and larger clusters (821
-  buffers, 41.2 ps at the tree stage). The cheaper trees break the
-  specification's 30 ps skew bound, which is what limits the count. Clock
-  network power, 5.15 mW, meets its own target.
-- The tree builder's count moves by hundreds of buffers with small changes
-  of placement: 851 to 1,270 at the tree stage on placements of the same
-  netlist, with and without spares.
+- The tree builder's buffer count moves by hundreds with small changes of
+  placement or settings: 851 to 1,270 at the tree stage on placements of the
+  same netlist, with and without spares, and 781 to 1,035 between slew aims
+  of 60 to 80 ps on one placement (80 ps gave 961). The 75 ps aim was chosen
+  on this placement; a change before the tree may move the count past 1,000
+  again.
+- The 12 ps margin on late port budgets in the routed repairs comes from one
+  path's difference between the flow's timer and sign-off's (t13). Sign-off
+  read the port paths at +7.5 ps on this layout; no bound on that difference
+  is claimed for others.
+- The register clock slew at the slow corner read 76.3 ps at the tree stage under the
+  75 ps aim; sign-off bounds it at the typical corner (60 ps), where it reads
+  46.5 ps.
 - The locked testbench reads its cases from ``build/eco1/src/tests/cases``
   unless told, so every bench run passes ``+cases=tests/cases``.
 - The build folder's lock covers flow stages only; a call that reads the
@@ -571,4 +606,3 @@ Open
 - The other open items of release 1.2 stand: ``COLUMNS`` = 8 against about
   80,000 cells, SRAM figures as estimates, five surviving mutants answered in
   ``runs/mutants.rst``, and layout equivalence resting on 16 reset rounds.
-

@@ -312,3 +312,107 @@ given.
      - not read
      - 0 (sign-off routing and DRC)
      - 78,292 cells with 966 spares, 12,661 um2
+   * - t7
+     - r7's placement (``3_4_clone`` of ``adae6dd``) with each processing
+       element's drain clock gate placed beside its compute gate before the
+       tree
+     - final; sign-off power alone
+     - +2.4 (flow)
+     - 0
+     - +13.1 (flow)
+     - not read
+     - not read
+     - 77,029 cells with 966 spares (76,063 without); ``clk`` tree 1,108
+       buffers, skew 20.6 ps at the tree stage; hold buffers 3,917; logic
+       and clock 17.10 mW
+   * - t8
+     - t7 with the 15 ps hold margin of global routing kept for the SRAM
+       inputs alone (the other ends at 5 ps)
+     - final
+     - +2.4 (flow)
+     - 0
+     - +8.1 (flow)
+     - not read
+     - not read
+     - 77,117 cells (76,151 without spares); hold buffers 4,003 against
+       t7's 3,917; not taken
+   * - t9
+     - t7 with BUFx10 leaf drivers
+     - final
+     - +4.8 (flow)
+     - 0
+     - +14.0 (flow)
+     - not read
+     - not read
+     - 76,615 cells (75,649 without spares); ``clk`` tree 1,034 buffers
+   * - t10
+     - t7 with a register clock slew aim of 70 ps
+     - final
+     - +3.7 (flow)
+     - 0
+     - +13.6 (flow)
+     - not read
+     - not read
+     - 77,556 cells (76,590 without spares); ``clk`` tree 1,035 buffers
+   * - t11
+     - t9 with a slew aim of 65 ps
+     - final
+     - +4.2 (flow)
+     - 0
+     - +11.0 (flow)
+     - not read
+     - not read
+     - 77,146 cells (76,180 without spares); ``clk`` tree 980 buffers
+   * - t12
+     - t9 with a slew aim of 70 ps
+     - final; sign-off slack, electrical, clocks and power
+     - +6.4 (sign-off)
+     - 0
+     - +13.7 (sign-off)
+     - not read
+     - not read
+     - 76,746 cells (75,780 without spares); ``clk`` tree 942 buffers;
+       logic and clock 18.03 mW, clock network 6.28 mW (the x10 leaves);
+       not taken
+   * - t13
+     - t7 with a slew aim of 75 ps
+     - final; sign-off slack, electrical, clocks and power
+     - -6.3 (sign-off, ``patch_tdata[83]``)
+     - -6.3
+     - +12.4 (sign-off)
+     - not read
+     - not read
+     - 75,938 cells (74,972 without spares); ``clk`` tree 781 buffers;
+       routed spread 30.5 ps, which the skew trim could not move, since a
+       clock gate drove the latest register; with the gate in the trim,
+       27.0 ps (24 cells to LVT) and sign-off register skew 26.4 ps, clock
+       slew at TT 46.5 ps; logic and clock 16.48 mW, clock network 4.76 mW
+   * - t14
+     - t13 with the late port budgets 12 ps tighter in the routed repairs
+       and the threshold stage (the flow had read that port path at +5.3 ps)
+     - final; sign-off slack, electrical and power
+     - +7.5 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - not read
+     - not read
+     - 75,938 cells (74,972 without spares); logic and clock 16.48 mW; the
+       layout that ``af9ec68`` builds, byte for byte
+
+Runs t7 to t14 began from r7's placement, which the flow rebuilds unchanged
+up to the clock tree. Before them, trees were built on the same placement and
+judged at the tree stage alone, without routing:
+
+- moving each drain gate's clock pin onto its compute gate's leaf net after
+  the tree: 282 fewer hold buffers at the tree stage, but a register spread
+  of 61 ps at the slow corner; moving the compute gate instead: 89 ps;
+- ``repair_clock_tree`` after the tree, alone or after that move: spreads of
+  39 and 71 ps;
+- ``-may_skew 10`` and ``-useful_skew 10``: the same tree as without them;
+- every ``ICGx2`` upsized to ``ICGx4`` before the tree: 1,397 buffers;
+- clusters of 32 sinks, or 30 and 40 um spans: 1,084 to 1,183 buffers with
+  35 to 43 ps of skew;
+- with the gates paired and x10 leaves, each compute gate driving its leaf
+  buffers without the root buffer under it: a spread of 54 ps, and 46 ps
+  after ``repair_clock_tree``;
+- with the gates paired, an 80 ps aim: 961 buffers with 38 ps of skew.

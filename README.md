@@ -22,30 +22,32 @@ placed and tied off so that a later change can be made in metal alone
 (specification, section Spare cells). The picture above draws them
 in light blue.
 
-Release 1.3 is commit `adae6dd`. On a clean checkout of it with eight
-threads, run r8 ran `make final` (5 min 43 s), which rebuilt r7's layout byte
-for byte, then `make signoff SIGNOFF_FLAGS=--release` (55 min 22 s):
-**SIGNOFF PASS** under the release bars, 29 checks passed and five had nothing
-to judge (frozen, antenna, rebuilt, levels, faults), the record check compared
-21 figures with `runs/signoff.csv` and passed, and every project check passed,
-the spare check among them, with every table in `runs/` written again byte for
-byte. `make views` then built and checked every hand-off view (9 min 43 s).
-The commits after `adae6dd` change only documents and records.
+Release 1.3's layout is built by commit `a28f777` and the commits after it,
+which change only documents and records. Its release run, r10 (`make final`,
+`make signoff SIGNOFF_FLAGS=--release` and `make views` on a clean checkout of
+the release commit), is recorded in `runs/release_1_3.rst` once made.
 
-The figures below come from run r7, which ran `make signoff
-SIGNOFF_FLAGS=--record` on commit `8649581` (53 minutes with eight threads):
-**SIGNOFF PASS**, 28 checks passed and six had nothing to judge (frozen,
-antenna, rebuilt, levels, faults, record), and every project check passed.
-`8649581` and `adae6dd` build the same layout byte for byte; the commits
-between them name the bench's test cases, mend a planted fault and add r7's
-records. The record of both runs is `runs/release_1_3.rst`.
+The figures below come from run r9, which ran `make signoff
+SIGNOFF_FLAGS=--record` on commit `a28f777` (about 54 minutes for the sign-off
+and 59 with the project checks, eight threads): **SIGNOFF PASS**, 28 checks
+passed and six had nothing to judge (frozen, antenna, rebuilt, levels,
+faults, record), and every project check passed.
+
+An earlier build of release 1.3, commit `adae6dd` (runs r7 and r8), passed
+sign-off under the release bars with two of its targets open (placed cells
+and `clk` tree buffers); its landing then failed in CI on a full disk, not on
+a check. The clock tree work since (runs t7 to t14 in `runs/runs.rst`) met
+both targets: each processing element's two clock gates now share a leaf,
+the tree aims at a 75 ps register clock slew, the skew trim reaches clock
+gates, and the routed repairs time port budgets 12 ps tighter
+(`runs/release_1_3.rst`, section Closure).
 
 | Release | Commit | Verdict | Setup / hold (ps) | Power, all / logic and clock (mW) | Placed cells | Record |
 |---|---|---|---|---|---|---|
 | 1.0 | `2109acf` | SIGNOFF PASS, release bars | +14.3 / +11.7 | 69.2 / 19.12 | 85,573 | `runs/release_1_0.rst` |
 | 1.1 | `37cd430` | SIGNOFF PASS, release bars | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
 | 1.2 | `21f81ea` | SIGNOFF PASS, release bars, both configurations | +7.9 / +12.9 | 67.1 / 16.99 | 74,842 | `runs/release_1_2.rst` |
-| 1.3 | `adae6dd` | SIGNOFF PASS, release bars | +4.7 / +9.1 | 67.0 / 16.97 | 78,292 with 966 spares | `runs/release_1_3.rst` |
+| 1.3 | release run r10 to come; layout of `a28f777` | SIGNOFF PASS (r9, `--record`) | +7.5 / +12.4 | 66.5 / 16.48 | 75,938 with 966 spares | `runs/release_1_3.rst` |
 
 Every release stays buildable from its commit: check it out and run `make
 final` (release 1.2 also needs `make eco-source eco-synth eco`, as its README
@@ -53,55 +55,55 @@ says). Release 1.2's ECO patches, configuration and stage scripts left the head
 with release 1.3, since their start, release 1.1's routed layout, is no longer
 what the head builds.
 
-Targets of release 1.3, from run r7:
+Targets of release 1.3, from run r9:
 
 | Figure | Release 1.2 | Target | Release 1.3 | Source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, release bars, both configurations | SIGNOFF PASS under the release bars, every project check, `make views` checked | SIGNOFF PASS under the release bars, 29 passed, record 21 of 21; every project check; views checked | r8 |
+| sign-off | SIGNOFF PASS, release bars, both configurations | SIGNOFF PASS under the release bars, every project check, `make views` checked | r9 (`--record`): SIGNOFF PASS, 28 passed; every project check. Release bars and views: run r10 | r9, r10 |
 | function | ECO patches on release 1.1's files | `rtl/` and `tb/` equal the lock; every bench run passes | lock passes; bench 16 of 16 with `+test=zero_mean` and `+test=zero_cycles` | sign-off |
 | cycles per patch | 5,177; zero-weight run 5,450 | the same, within 8,192 | 5,177; 5,450 | sign-off `goals` |
 | equivalence of the final netlist with the RTL | proved | proved with the spares in place | `equiv` and `rtl` passed with no entry for the spares; the project's proof passed | sign-off, `make equiv` |
-| spare cells | none | about 1 to 2% of placed standard cells, the whole mix in every cluster | 966 (1.23%) in 46 clusters of 21 | `runs/spare_cells.csv` |
+| spare cells | none | about 1 to 2% of placed standard cells, the whole mix in every cluster | 966 (1.27%) in 46 clusters of 21 | `runs/spare_cells.csv` |
 | reach | none | logic outside the SRAM channels within 25 um; ECO 1's needs and 2 flip-flops within 15 um of the pool's control registers | worst 23.6 um; every kind met, 12 flip-flops | `runs/spare_reach.csv` |
 | spares intact at GDS | none | every planned spare in place, connected as its kind requires | the spare check holds on the final database and netlist | `make spare-check` |
-| placed standard cells, spares apart | 74,842 | at most 76,000 | **77,326, open** | `runs/cell_figures.csv` |
-| worst setup / hold | +7.9 / +12.9 ps | not negative | +4.7 / +9.1 ps | sign-off |
-| logic and clock power, workload, TT | 16.99 mW | at most 17.2 mW, spares reported | 16.97 mW, spares 0.012 mW | sign-off, `runs/power_groups.csv` |
-| clock network power; `clk` buffers | 5.33 mW; 923 | at most 5.6 mW; at most 1,000 | 5.15 mW; **1,077, open** | `runs/power_groups.csv`, `runs/clock_tree.csv` |
-| register clock skew on `clk` | 30.4 ps | within 30 ps | 27.8 ps | sign-off |
-| SLVT share | 5.7% | at most 7% | 4.6% | SLVT check |
-| hold buffers to scan inputs only; delay cells outside hold | 319; 0 | at most 1,000; 0 | 361; 0 | `runs/cell_figures.csv` |
+| placed standard cells, spares apart | 74,842 | at most 76,000 | 74,972 (77,326 in r7) | `runs/cell_figures.csv` |
+| worst setup / hold | +7.9 / +12.9 ps | not negative | +7.5 / +12.4 ps | sign-off |
+| logic and clock power, workload, TT | 16.99 mW | at most 17.2 mW, spares reported | 16.48 mW, spares 0.012 mW | sign-off, `runs/power_groups.csv` |
+| clock network power; `clk` buffers | 5.33 mW; 923 | at most 5.6 mW; at most 1,000 | 4.76 mW; 781 (1,077 in r7) | `runs/power_groups.csv`, `runs/clock_tree.csv` |
+| register clock skew on `clk` | 30.4 ps | within 30 ps | 26.4 ps | sign-off |
+| SLVT share | 5.7% | at most 7% | 3.9% | SLVT check |
+| hold buffers to scan inputs only; delay cells outside hold | 319; 0 | at most 1,000; 0 | 280; 0 | `runs/cell_figures.csv` |
 | flip-flops held at a constant | 2, listed | each listed, spares as spares | 2 listed; 46 spare flip-flops apart | `runs/cell_figures.csv` |
-| drain stage spread | 31.4 ps | within 70 ps | 30.6 ps | `runs/stage_slack.csv` |
-| static IR drop | 1.13% | within 3% per rail | VDD 1.14%, VSS 1.07% | sign-off |
+| drain stage spread | 31.4 ps | within 70 ps | 28.9 ps | `runs/stage_slack.csv` |
+| static IR drop | 1.13% | within 3% per rail | VDD 1.14%, VSS 1.06% | sign-off |
 | coverage; mutants | 99.2% / 98.4%; 27 of 30, 18 of 20 | the bars; survivors answered | 99.25% / 98.43%; 27 of 30, 18 of 20 | sign-off, `runs/mutants.rst` |
 | outline, pins, constraints, floorplan | release 1.1's | unchanged; die area goal passes | unchanged; goal passed | sign-off `goals` |
-| CI | 21 steps, about 27 min | spare check and faults in, about 30 min | 14 steps, 27 min 23 s with four threads beside the release run; the flow step now builds to GDS (+1 min) and the nine ECO steps left with the ECO | `.ci/run` |
+| CI | 21 steps, about 27 min | spare check and faults in, about 30 min | 14 steps and a free-space check; figures of the release head's dry run in `runs/release_1_3.rst` | `.ci/run` |
 
-The specification's targets, measured on release 1.3 in run r7:
+The specification's targets, measured on release 1.3 in run r9:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +4.7 ps, hold +9.1 ps, both modes, SS/TT/FF | r7 |
-| APB clock | 200 MHz, asynchronous | met; every crossing verified under its scheme, none under `other` | r7 |
-| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | r7 (sdc) |
-| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port-register skew on `clk` 8.8 ps in `func` (limit 33.7) | r7 |
-| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns; zero-weight run 5,450 | bench, r7 |
-| Cells | about 80,000 | 67,620 synthesized, 78,292 placed with 966 spares | r7 |
-| SLVT share | at most 28% | 4.6% of placed cells | project checks, r7 |
-| Static IR drop | 3% per rail | VDD 1.14%, VSS 1.07% (SRAMs at 3 mW each, estimate) | r7 |
-| Outline | L-shaped, fixed at RTL freeze | die 246.240 x 209.520 um, notch from (125.280, 106.920), fixed in the floorplan settings and held by the design check and the limits | r7 |
+| Core clock | 1.485 GHz (673.4 ps) at SS, 0.63 V, 100 C | setup +7.5 ps, hold +12.4 ps, both modes, SS/TT/FF | r9 |
+| APB clock | 200 MHz, asynchronous | met; every crossing verified under its scheme, none under `other` | r9 |
+| Uncertainty | 20 ps setup, 8 ps hold | in both SDCs | r9 (sdc) |
+| Port budgets | 300 ps in, 270 ps out on streams; 2.5 ns APB | met from the mean clock arrival; port-register skew on `clk` 9.1 ps in `func` (limit 33.7) | r9 |
+| Cycles per patch | 65,536 / COLUMNS (8,192 at 8) | 5,177 at 8 columns; zero-weight run 5,450 | bench, r9 |
+| Cells | about 80,000 | 67,620 synthesized, 75,938 placed with 966 spares | r9 |
+| SLVT share | at most 28% | 3.9% of placed cells | project checks, r9 |
+| Static IR drop | 3% per rail | VDD 1.14%, VSS 1.06% (SRAMs at 3 mW each, estimate) | r9 |
+| Outline | L-shaped, fixed at RTL freeze | die 246.240 x 209.520 um, notch from (125.280, 106.920), fixed in the floorplan settings and held by the design check and the limits | r9 |
 | Drain latency | at most 11 cycles | 7 | specification, RTL assertion |
-| Drain stage balance | worst slacks within 70 ps | spread 30.6 ps | `runs/stage_slack.csv` |
-| Clock tree | skew within 30 ps | 27.8 ps at the registers, 35.7 ps of clock-pin slew at TT | r7 |
+| Drain stage balance | worst slacks within 70 ps | spread 28.9 ps | `runs/stage_slack.csv` |
+| Clock tree | skew within 30 ps | 26.4 ps at the registers, 46.5 ps of clock-pin slew at TT (sign-off's bound 60) | r9 |
 | Scan | 16 chains, balanced per clock | 15 `clk` chains of 1,124 or 1,125 with the spare flip-flops, one `pclk` chain of 93 | design check, scan shift simulation |
-| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | r7, route gate |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.25%, 98.43%; 27 of 30, 18 of 20 | r7 |
-| Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, r7 |
+| Routing | M1 to M7, M8/M9 power | signals M2 to M7, 0 router violations | r9, route gate |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.25%, 98.43%; 27 of 30, 18 of 20 | r9 |
+| Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, r9 |
 
 ## Closed and open
 
-Closed on the release 1.3 layout (r7, and r8 under the release bars):
+Closed on the release 1.3 layout (r9):
 function (bench with the zero-weight runs, coverage, mutants, gate
 simulation), logic (equivalence and RTL checks of sign-off with the spares in
 place, structure, crossings), timing in `func` and `shift` at SS, TT and FF
@@ -111,32 +113,15 @@ clock power and the zero-weight cycles; and the project's checks: spare
 check with its three planted faults, drain stage balance, clone record, clock
 reports, SLVT share, floorplan and scan design check, scan shift simulation,
 four-state reset simulation, counter proof, result ring and array enable
-checks, equivalence of the synthesized and routed netlists with the RTL, and
-the views check. The register clock skew is back within the tree's 30 ps
-bound (27.8 ps), and two make calls at once in one build folder no longer
+checks, and equivalence of the synthesized and routed netlists with the RTL.
+The release run builds and checks the hand-off views. The register clock skew is within the tree's 30 ps bound
+(26.4 ps), the placed cells without spares (74,972) and the `clk` tree
+buffers (781) are within their targets, and two make calls at once in one build folder no longer
 collide (`runs/release_1_3.rst`, section Concurrent make calls).
 `signoff/pending` holds no row.
 
 Open:
 
-- Placed standard cells without the spares: 77,326 against the target of
-  76,000. The growth over release 1.2 is in hold buffers (5,171 against
-  3,584), most of them on the array's neighbour-to-neighbour paths, whose
-  registers now fall under more and smaller clock leaves, and in the clock
-  tree. Three attempts missed: confining setup repair at global routing saved
-  121 cells (taken); a hold margin of 8 ps for 15 at global routing saved 388
-  more but left the flow's hold slack at 7.5 ps (t5, not taken); leaving hold
-  repair out of the tree stage saved 219 (t6, after the release run, not
-  taken). In each, about 2,170 hold buffers stand before array registers, so
-  the array's hold misses under this tree are what limits the count; the
-  best figure, t5's, is 76,938.
-- `clk` tree buffers: 1,077 against the target of 1,000 (923 in release 1.2).
-  Moving the spare flip-flops off the ungated root took the tree from 1,183 to
-  1,077 buffers; a skew bound of 45 ps gave 916 buffers but 39.6 ps of routed
-  register spread (t4); clusters of up to 40 sinks within 50 um gave 821
-  buffers but 41.2 ps of skew at the tree stage. Each of the cheaper trees
-  breaks the specification's 30 ps skew bound, which limits the count. The
-  clock network's power, 5.15 mW, is within its 5.6 mW target.
 - The block is smaller than the specification's estimate of about 80,000
   cells: 67,620 synthesized at `COLUMNS` = 8. The 10 columns whose count
   comes nearest 80,000 were not built, because no legal layer is wider than
@@ -148,13 +133,13 @@ Open:
 
 Known weaknesses, none of which fails a check:
 
-- The worst setup slack is +4.7 ps at SS, against +7.9 ps in release 1.2; the
-  threshold stage spends slack down to its 5 ps margin, and the skew trim moved
-  four leaf buffers to LVT after it had set its limits.
+- The routed repairs time late port budgets 12 ps tighter, a margin taken
+  from one port path that sign-off read 11.6 ps below the flow's timer
+  (t13); sign-off read +7.5 ps on this layout, but no bound on that
+  difference is claimed for other layouts.
 - The locked testbench, as ECO 1's bench patch left it, reads its test cases
   from `build/eco1/src/tests/cases` unless told otherwise, so every bench run
-  in `design.json` and the inside checks pass `+cases=tests/cases`. Run r7's
-  bench still read the old folder, whose cases equal `tests/cases`.
+  in `design.json` and the inside checks pass `+cases=tests/cases`.
 - The build folder's lock covers the flow stages only: a call that reads the
   final database (sign-off, views) is not stopped while another call rebuilds
   it.
@@ -168,9 +153,10 @@ Known weaknesses, none of which fails a check:
   Sign-off's `rtl` check rests 801 of 52,157 compare points, the multipliers'
   products, on random cycles.
 - The tree builder's result moves by hundreds of buffers with small changes
-  of placement (851 to 1,270 at the tree stage on placements of the same
-  netlist, `runs/release_1_3.rst`), so the tree is judged on each layout
-  anew.
+  of placement or settings (851 to 1,270 at the tree stage on placements of
+  the same netlist; 781 to 1,035 between slew aims of 60 and 75 ps on one
+  placement, `runs/release_1_3.rst`), so the tree is judged on each layout
+  anew, and a change before the tree may take the count past 1,000 again.
 - The locked limits set `cells` to 160,000. That figure is the ceiling of
   sign-off's size check, set at twice the block's estimate because synthesis
   settings alone move the count by half, and it is not the size target.
