@@ -15,12 +15,12 @@ layout is new and holds spare cells for later metal-only changes (section
 `Spare cells`_). Outline, pins, supply grid, constraints and port budgets are
 unchanged from release 1.1.
 
-Figures come from run r7, the whole sign-off of the release 1.3 layout
-(commit ``8649581``) with its record written (``make final``, then ``make
+Figures come from run r9, the whole sign-off of the release 1.3 layout
+(commit ``a28f777``) with its record written (``make final``, then ``make
 signoff SIGNOFF_FLAGS=--record``, which also runs the project's own checks),
 which gave SIGNOFF PASS. The figures of the views come from ``make views`` in
-release run r8 on a clean checkout of the release commit ``adae6dd``, whose
-layout equals r7's byte for byte, called the views run below. Both runs are
+release run r10 on a clean checkout of the release commit ``db31390``, whose
+layout equals r9's byte for byte, called the views run below. Both runs are
 recorded in ``runs/release_1_3.rst``. To
 rebuild the views, run ``make final`` and then ``make views`` in a checkout of
 the release commit.
@@ -133,15 +133,15 @@ listed in the sign-off configuration.
      - Share of the 3%
      - Worst point
    * - ``VDD``
-     - 8.01 mV (1.14%)
+     - 7.98 mV (1.14%)
      - 38%
      - weight memory bank 2
    * - ``VSS``
-     - 7.47 mV (1.07%)
-     - 36%
+     - 7.43 mV (1.06%)
+     - 35%
      - the result ring macro
 
-These are results of run r7 at the typical corner (0.70 V), and they rest on
+These are results of run r9 at the typical corner (0.70 V), and they rest on
 the SRAM estimate given under `Known limitations`_. A chip that feeds the
 straps more coarsely than assumed here must analyse the block's drop again
 with its own source points.
@@ -151,7 +151,7 @@ Power
 
 Power is that of the final netlist with its extracted parasitics on the
 testbench's throughput workload (the ``workload`` run, 94.9 us), at the
-typical corner and the signed-off period, from run r7:
+typical corner and the signed-off period, from run r9:
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +161,15 @@ typical corner and the signed-off period, from run r7:
    * - 15 SRAM macros, 3 mW each added to their Liberty power
      - 50.07
    * - clock tree and clock gates
-     - 5.15
+     - 4.76
    * - registers
-     - 7.74
+     - 7.71
    * - combinational logic
-     - 4.07
+     - 4.01
    * - total
-     - 67.03
+     - 66.55
 
-The standard cells alone draw 16.97 mW, about 1.34 W per mm2 of their own
+The standard cells alone draw 16.48 mW, about 1.32 W per mm2 of their own
 area. ``scripts/power_groups.tcl`` sums sign-off's power of each cell by unit
 and by kind into ``runs/power_groups.csv``:
 
@@ -180,28 +180,28 @@ and by kind into ``runs/power_groups.csv``:
      - Cells
      - Power (mW)
    * - array (``u_array``)
-     - 35,103
-     - 10.99
+     - 33,434
+     - 10.55
    * - top level, mostly the clock trunk
-     - 735
-     - 1.89
+     - 797
+     - 1.80
    * - activation feeder (``u_act_feed``)
-     - 6,155
-     - 1.25
+     - 6,057
+     - 1.16
    * - requantizer (``u_requant``)
-     - 18,411
-     - 0.56
+     - 18,293
+     - 0.61
    * - the other ten units
-     - 16,922
-     - 2.26
+     - 16,391
+     - 2.33
    * - spare cells
      - 966
      - 0.01
 
 A cell added by the flow counts in the unit whose cells it drives, and the
-spare cells are counted apart from the units. The clock network (1,077
-``clk`` and 18 ``pclk`` buffers, 308 clock gates) draws 5.15 mW of these
-16.97 mW, and the 5,171 hold buffers draw 0.11 mW.
+spare cells are counted apart from the units. The clock network (781
+``clk`` and 25 ``pclk`` buffers, 308 clock gates) draws 4.76 mW of these
+16.48 mW, and the 3,133 hold buffers draw 0.06 mW.
 
 Clocks
 ======
@@ -237,14 +237,14 @@ delays. At zero slew on the clock port they are, in the views run:
      - ``clk`` insertion (ps)
      - ``pclk`` insertion (ps)
    * - SS
-     - 290 to 414
-     - 182 to 194
+     - 290 to 402
+     - 199 to 215
    * - TT
-     - 206 to 292
-     - 127 to 135
+     - 205 to 289
+     - 140 to 150
    * - FF
-     - 159 to 224
-     - 96 to 101
+     - 155 to 225
+     - 106 to 114
 
 The upper end of each range is the largest insertion at that corner. The
 chip's clock tree must balance its own sinks against these figures.
@@ -252,22 +252,25 @@ chip's clock tree must balance its own sinks against these figures.
 Clock tree
 ----------
 
-The ``clk`` tree is built of 1,077 buffers (385 ``BUFx12f``, 685 ``BUFx8``
-and 7 ``BUFx4``, no inverters) on M4 to M7, with M5 preferred. Every buffer
-is RVT except four ``BUFx8`` leaf buffers, which the flow's routed ECO stage
-moves to LVT, in the same footprint, to trim the register skew. Most leaf
-clusters are driven by a ``BUFx8``. The tree drives 292 clock gates, the 15
-SRAM clock gates and 837 ungated registers. The 292 gates drive the other
-16,025 registers, the 46 spare flip-flops among them, and each SRAM clock gate
-drives its macro's clock pin. Every register sits 6 to 8 buffers below the
-port. The SRAM clock pins are held off the tree while it is built and are
-then joined to their gates, so the tree balances each SRAM's clock gate with
-the registers and the gate's own delay falls on the SRAM. The ``pclk`` tree
-has 18 buffers and 4 levels to its 93 registers.
+The ``clk`` tree is built of 781 buffers (313 ``BUFx12f``, 431 ``BUFx8``
+and 37 ``BUFx4``, no inverters) on M4 to M7, with M5 preferred. Every buffer
+is RVT except 20 (3 ``BUFx12f`` and 17 ``BUFx8``), which the flow's routed
+ECO stage moves to LVT, in the same footprint, to trim the register skew,
+together with four clock gates that drive their registers themselves. Most
+leaf clusters are driven by a ``BUFx8``, aimed at a register clock slew of
+75 ps at the slow corner (46.5 ps at the largest clock pin at TT). Each
+processing element's two clock gates stand side by side on one leaf. The tree
+drives 292 clock gates, the 15 SRAM clock gates and 837 ungated registers.
+The 292 gates drive the other 16,025 registers, the 46 spare flip-flops among
+them, and each SRAM clock gate drives its macro's clock pin. Every register
+sits 5 to 8 buffers below the port. The SRAM clock pins are held off the tree
+while it is built and are then joined to their gates, so the tree balances
+each SRAM's clock gate with the registers and the gate's own delay falls on
+the SRAM. The ``pclk`` tree has 25 buffers and 5 levels to its 93 registers.
 
 Insertion from the clock port at each kind of sink, from
 ``runs/clock_tree.csv`` (written by ``scripts/clock_tree.tcl`` on the final
-database with run r7's parasitics, late arrivals with the 5% derate):
+database with run r9's parasitics, late arrivals with the 5% derate):
 
 .. list-table::
    :header-rows: 1
@@ -278,33 +281,33 @@ database with run r7's parasitics, late arrivals with the 5% derate):
      - FF min / mean / max (ps)
    * - ``clk``, ungated registers
      - 837
-     - 348.2 / 359.1 / 374.2
-     - 186.3 / 195.0 / 205.4
+     - 354.1 / 363.3 / 372.5
+     - 187.4 / 195.2 / 209.6
    * - ``clk``, clock-gate clock pins
      - 292
-     - 179.0 / 264.0 / 327.6
-     - 98.3 / 145.8 / 181.6
+     - 162.7 / 272.3 / 334.0
+     - 87.4 / 148.7 / 183.7
    * - ``clk``, registers behind clock gates
      - 16,025
-     - 345.9 / 359.5 / 372.1
-     - 185.6 / 194.8 / 208.3
+     - 347.1 / 362.4 / 374.6
+     - 181.5 / 195.5 / 208.6
    * - ``clk``, SRAM clock gates
      - 15
-     - 329.7 / 361.8 / 377.3
-     - 183.1 / 199.1 / 209.1
+     - 321.7 / 346.1 / 370.2
+     - 178.6 / 194.5 / 211.8
    * - ``clk``, SRAM clock pins
      - 15
-     - 398.0 / 436.7 / 454.3
-     - 215.5 / 234.6 / 245.6
+     - 391.7 / 418.8 / 443.8
+     - 211.7 / 229.0 / 246.9
    * - ``pclk``, all registers
      - 93
-     - 226.9 / 228.6 / 229.8
-     - 115.4 / 116.4 / 117.1
+     - 239.7 / 247.0 / 250.4
+     - 124.3 / 127.7 / 129.7
 
-The registers of ``clk`` lie within 28.3 ps of each other at SS in this
-table, and sign-off gives their skew as 27.8 ps, within the tree's bound of
+The registers of ``clk`` lie within 27.5 ps of each other at SS in this
+table, and sign-off gives their skew as 26.4 ps, within the tree's bound of
 30 ps (*oatmeal-VQA specification*, section Clock tree). The SRAM clock pins
-arrive about 77 ps after the registers. That gives the paths into the SRAMs
+arrive about 56 ps after the registers. That gives the paths into the SRAMs
 as much more setup time and takes it from the read data, and the hold repair
 at the SRAM inputs adds delay to make up for it.
 
@@ -430,7 +433,7 @@ and ``scan_en`` at 1. The test pins are:
 
 Each clock shifts its own chains, and no chain mixes them. ``scan_out`` is
 gated by ``scan_mode`` and is 0 in ``func``. There is no at-speed capture
-mode. Chain lengths of the final layout in run r7:
+mode. Chain lengths of the final layout in run r9:
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +461,7 @@ Cells
 =====
 
 Synthesis gives 67,635 cells, the 15 SRAMs included, and the final database
-of run r7 holds 78,307 without filler, decap and tap cells (78,292 standard
+of run r9 holds 75,953 without filler, decap and tap cells (75,938 standard
 cells, 966 of them spare cells). ``scripts/cell_origin.tcl`` compares the
 netlist with the database of each flow stage and writes
 ``runs/cells_added.csv``, from which the table is taken, and the figures of
@@ -484,29 +487,29 @@ the final layout in ``runs/cell_figures.csv``.
      - 0
      - clone step
    * - clock tree
-     - 1,095
+     - 806
      - 0
      - clock tree
    * - hold repair in ``func``
-     - 4,594
+     - 2,767
      - 0
-     - clock tree (1,544), global route (3,026), others (24)
+     - clock tree (941), global route (1,808), others (18)
    * - hold repair in ``shift``
-     - 577
+     - 366
      - 0
-     - shift hold (142), shift ECO (435)
+     - shift hold (95), shift ECO (271)
    * - slew and load repair
-     - 4,177
-     - 746
-     - global placement (3,928), clone step (222), others (27)
+     - 4,169
+     - 1,159
+     - global placement (3,928), clone step (222), others (19)
    * - port buffers
      - 230
-     - 0
+     - 2
      - global placement
    * - setup repair
-     - 699
-     - 82
-     - repair (364), clock tree (233), clone step (102)
+     - 1,185
+     - 118
+     - repair (364), clock tree (719), clone step (102)
    * - tie cells
      - 2
      - 0
@@ -517,14 +520,14 @@ the final layout in ``runs/cell_figures.csv``.
      - scan stitching
    * - synthesized cells removed by repair
      - 0
-     - 937
+     - 991
      -
 
-The threshold stage changes no cell count: it gave 8,326 cells a higher
-threshold voltage. Of the hold buffers, 361 drive only scan inputs, because
+The threshold stage changes no cell count: it gave 8,939 cells a higher
+threshold voltage. Of the hold buffers, 280 drive only scan inputs, because
 the chains are stitched along the clock tree once it is built. The flow
 frees the delay cells only inside hold repair, so no other repair places one
-(``delay_cells_placed_by_other_repair`` is 0). Hold repair also resized 89
+(``delay_cells_placed_by_other_repair`` is 0). Hold repair also resized 93
 port buffers and rebuffers into delay cells where that mended a hold miss.
 
 Apart from the 46 spare flip-flops, whose data input is tied low (section
@@ -541,8 +544,8 @@ comparison:
 Spare cells
 ===========
 
-Release 1.3 holds 46 clusters of 21 spare cells, 966 cells in all (1.23% of
-the 78,292 placed standard cells), each cluster on 2.04 um2. Of the clusters,
+Release 1.3 holds 46 clusters of 21 spare cells, 966 cells in all (1.27% of
+the 75,938 placed standard cells), each cluster on 2.04 um2. Of the clusters,
 29 stand on the grid over the standard-cell area of the L, 15 beside the
 control logic and 2 where logic would otherwise be out of reach. The control
 clusters are 9 at the pool's control registers in the southeast leg and 2
@@ -559,7 +562,7 @@ final database and netlist:
   its chain.
 * ``runs/spare_reach.csv`` gives the distance from the logic cells outside
   the SRAM channels to the nearest spare (worst 23.62 um against 25 um, over
-  67,748 cells), the spares by kind near the pool's control registers against
+  65,834 cells), the spares by kind near the pool's control registers against
   what they must hold (each kind exceeds its need), and the spares by kind
   within reach of each unit.
 
@@ -573,8 +576,8 @@ register, and its scan pins on a ``clk`` chain, so the chain lengths under
 `Scan`_ include it. In a capture cycle a spare flip-flop whose clock gate is
 open takes 0, and otherwise it keeps its value.
 
-In run r7 the spare cells drew 0.0117 mW in all on the throughput workload at
-TT, 0.0010 mW of it leakage, and this is included in the 16.97 mW of the
+In run r9 the spare cells drew 0.0118 mW in all on the throughput workload at
+TT, 0.0010 mW of it leakage, and this is included in the 16.48 mW of the
 standard cells under `Power`_. The 46 spare flip-flops drew 0.0108 mW, nearly
 all of it clock power, which each draws only while the unit clock gate in
 front of it is enabled. The gates and ties drew 0.0009 mW, all of it leakage.
@@ -654,9 +657,9 @@ check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
      - A merge with real SRAM layouts, which the kit does not have.
 
 Each check was seen to fail on a damaged copy of its view. In the views run of
-release run r8 every check passed, and the port check compared 1,980 finite
+release run r10 every check passed, and the port check compared 1,992 finite
 port slacks in both modes at every corner, with a largest difference of
-0.0015 ps.
+0.0010 ps.
 
 Each timing model comes from a session with only its own corner's cell
 libraries and parasitics loaded. It is written from the ``func`` constraints

@@ -896,7 +896,7 @@ scanned. No spare is on ``pclk``.
 
 A spare flip-flop draws clock power only while its gate is enabled.
 All spare cells together drew 0.012 mW on the throughput workload at TT in
-record run r7, 0.011 mW of it in the spare flip-flops.
+record run r9, 0.011 mW of it in the spare flip-flops.
 
 Protection in the flow
 ----------------------

@@ -113,7 +113,7 @@ Release 1.3
 -----------
 
 Release 1.3's RTL is the patched copy of ECO 1, so its mutants are drawn from
-the same files. In record run r7 the mutant check of
+the same files. In record runs r7 and r9 the mutant check of
 ``signoff/oatmeal_vqa.toml`` caught or proved equivalent 27 of 30 and 18 of
 20, against bars of 26 and 14, and the survivors are the five above: all 15,
 18 and 25 and control 90 and 110, each with the answer given in its table.

@@ -9,9 +9,48 @@ change and wrote the test cases again, identical to the ECO copy's. The flow,
 constraints, floorplan and outline are release 1.1's, apart from the spare
 stage and the changes listed under Closure.
 
-The release run, r10, is ``make final``, ``make signoff
-SIGNOFF_FLAGS=--release`` and ``make views`` on a clean checkout of the
-release commit with eight threads; its result is recorded here once made.
+Release 1.3 is commit ``db31390``. Run r10, on a clean checkout of it with
+eight threads, ran ``make final`` (5 minutes 39 seconds), then ``make signoff
+SIGNOFF_FLAGS=--release`` (59 minutes 54 seconds), which ran the sign-off and
+then the project's own checks and ended with exit status 0, then ``make
+views`` (9 minutes 22 seconds). The verdict was SIGNOFF PASS under the release
+bars: 29 checks passed and five had nothing to judge (frozen, antenna,
+rebuilt, levels, faults), and the record check compared 21 figures with r9's
+``runs/signoff.csv`` and passed. Every project check passed, and every table
+that they wrote in ``runs/`` equals the committed one byte for byte (the
+checkout stayed clean). ``make final`` rebuilt r9's layout byte for byte
+(SHA-256):
+
+- ``5_5_threshold.odb``:
+  ``930a31bbf2e233334399f412841050dde2580bb995e97e20e5dde7cb21f68992``
+- ``6_final.def``:
+  ``52890724a9d17d62d28f915bc3531b36cc113efcad97dbdf4e1643a7d6b0e9dc``
+- ``6_final.v``:
+  ``42992771ea0727ed05c395d9c0ad465da60f3bcc34a6a01cea3be6e1c9fcda8b``
+
+``make views`` built every hand-off view from that layout and passed every
+check (``views check: every view passed``): 1,992 port slacks compared with
+the project's constraints in both modes at every corner, largest difference
+0.0010 ps, and the largest ``clk`` insertion 402, 289 and 225 ps at SS, TT and
+FF (414, 292 and 224 ps in r8).
+
+A CI dry run of ``.ci/run`` from a fresh clone of ``db31390`` with an empty
+home folder passed the free-space check and 14 of 14 steps in about 28
+minutes with four threads, beside r10.
+
+Lines from the sign-off report of r10::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 536 s
+  PASS  clocks       16 of 16 items passed, 1695 s
+  PASS  equiv        6 of 6 items passed, 1875 s
+  PASS  power        4 of 4 items passed, 2077 s
+  PASS  rtl          7 of 7 items passed, 2536 s
+  PASS  drc          3 of 3 items passed, 3190 s
+  PASS  mutants      2 of 2 items passed, 3306 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS oatmeal_vqa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Run r9, ``make signoff SIGNOFF_FLAGS=--record`` on ``a28f777`` with eight
 threads (about 54 minutes for the sign-off and 59 with the project checks),
@@ -62,9 +101,9 @@ and the sign-off row from r10.
      - SIGNOFF PASS under the release bars, both configurations
      - SIGNOFF PASS under the release bars for ``signoff/oatmeal_vqa.toml``,
        every project check, ``make views`` checked
-     - r9 (``--record``): SIGNOFF PASS, 28 passed; every project check. The
-       release bars and the views: run r10
-     - r9, r10
+     - SIGNOFF PASS under the release bars, 29 passed, record 21 of 21;
+       every project check; views checked
+     - r10
    * - function
      - ECO patches on release 1.1's files
      - ``rtl/`` and ``tb/`` equal the lock; every bench run passes, with
@@ -171,8 +210,9 @@ and the sign-off row from r10.
    * - CI
      - 21 steps, about 27 min
      - spare check and its planted faults in; within about 30 min
-     - 14 steps and a free-space check; a dry run on ``af9ec68`` stopped at the
-       spare check, which ``a28f777`` mended (Closure)
+     - 14 steps and a free-space check, about 28 min with four threads beside
+       the release run; a dry run on ``af9ec68`` had stopped at the spare
+       check, which ``a28f777`` mended (Closure)
      - ``.ci/run``
 
 

@@ -398,6 +398,28 @@ given.
      - not read
      - 75,938 cells (74,972 without spares); logic and clock 16.48 mW; the
        layout that ``af9ec68`` builds, byte for byte
+   * - r9
+     - t14's layout at ``a28f777``: whole sign-off with ``--record`` and every
+       project check (``release_1_3.rst``)
+     - final
+     - +7.5 (sign-off)
+     - 0
+     - +12.4 (sign-off, FF)
+     - not read
+     - 0 (sign-off routing and DRC)
+     - 75,938 cells with 966 spares, 12,467 um2; ``clk`` tree 781 buffers,
+       register skew 26.4 ps, logic and clock 16.48 mW
+   * - r10
+     - release 1.3, clean checkout of ``db31390``: ``make final`` (r9's
+       layout byte for byte), sign-off under the release bars, every project
+       check and the views (``release_1_3.rst``)
+     - final
+     - +7.5 (sign-off)
+     - 0
+     - +12.4 (sign-off, FF)
+     - not read
+     - 0 (sign-off routing and DRC)
+     - 75,938 cells with 966 spares, 12,467 um2
 
 Runs t7 to t14 began from r7's placement, which the flow rebuilds unchanged
 up to the clock tree. Before them, trees were built on the same placement and

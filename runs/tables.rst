@@ -3,7 +3,7 @@ Recorded tables
 
 The tables in this folder are written by the project's scripts from the final
 layout, in ``make signoff`` after the sign-off command, and each names its
-generator in its first line. Those committed now come from record run r7 on
+generator in its first line. Those committed now come from record run r9 on
 the release 1.3 layout (``release_1_3.rst``), and so does ``signoff.csv``,
 which the sign-off command writes itself with ``--record``.
 

@@ -22,10 +22,15 @@ placed and tied off so that a later change can be made in metal alone
 (specification, section Spare cells). The picture above draws them
 in light blue.
 
-Release 1.3's layout is built by commit `a28f777` and the commits after it,
-which change only documents and records. Its release run, r10 (`make final`,
-`make signoff SIGNOFF_FLAGS=--release` and `make views` on a clean checkout of
-the release commit), is recorded in `runs/release_1_3.rst` once made.
+Release 1.3 is commit `db31390`. On a clean checkout of it with eight
+threads, run r10 ran `make final` (5 min 39 s), which rebuilt r9's layout byte
+for byte, then `make signoff SIGNOFF_FLAGS=--release` (59 min 54 s):
+**SIGNOFF PASS** under the release bars, 29 checks passed and five had nothing
+to judge (frozen, antenna, rebuilt, levels, faults), the record check compared
+21 figures with `runs/signoff.csv` and passed, and every project check passed,
+the spare check among them, with every table in `runs/` written again byte for
+byte. `make views` then built and checked every hand-off view (9 min 22 s).
+The commits after `db31390` change only documents and records.
 
 The figures below come from run r9, which ran `make signoff
 SIGNOFF_FLAGS=--record` on commit `a28f777` (about 54 minutes for the sign-off
@@ -47,7 +52,7 @@ gates, and the routed repairs time port budgets 12 ps tighter
 | 1.0 | `2109acf` | SIGNOFF PASS, release bars | +14.3 / +11.7 | 69.2 / 19.12 | 85,573 | `runs/release_1_0.rst` |
 | 1.1 | `37cd430` | SIGNOFF PASS, release bars | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
 | 1.2 | `21f81ea` | SIGNOFF PASS, release bars, both configurations | +7.9 / +12.9 | 67.1 / 16.99 | 74,842 | `runs/release_1_2.rst` |
-| 1.3 | release run r10 to come; layout of `a28f777` | SIGNOFF PASS (r9, `--record`) | +7.5 / +12.4 | 66.5 / 16.48 | 75,938 with 966 spares | `runs/release_1_3.rst` |
+| 1.3 | `db31390` | SIGNOFF PASS, release bars | +7.5 / +12.4 | 66.5 / 16.48 | 75,938 with 966 spares | `runs/release_1_3.rst` |
 
 Every release stays buildable from its commit: check it out and run `make
 final` (release 1.2 also needs `make eco-source eco-synth eco`, as its README
@@ -59,7 +64,7 @@ Targets of release 1.3, from run r9:
 
 | Figure | Release 1.2 | Target | Release 1.3 | Source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, release bars, both configurations | SIGNOFF PASS under the release bars, every project check, `make views` checked | r9 (`--record`): SIGNOFF PASS, 28 passed; every project check. Release bars and views: run r10 | r9, r10 |
+| sign-off | SIGNOFF PASS, release bars, both configurations | SIGNOFF PASS under the release bars, every project check, `make views` checked | SIGNOFF PASS under the release bars, 29 passed, record 21 of 21; every project check; views checked | r10 |
 | function | ECO patches on release 1.1's files | `rtl/` and `tb/` equal the lock; every bench run passes | lock passes; bench 16 of 16 with `+test=zero_mean` and `+test=zero_cycles` | sign-off |
 | cycles per patch | 5,177; zero-weight run 5,450 | the same, within 8,192 | 5,177; 5,450 | sign-off `goals` |
 | equivalence of the final netlist with the RTL | proved | proved with the spares in place | `equiv` and `rtl` passed with no entry for the spares; the project's proof passed | sign-off, `make equiv` |
@@ -78,7 +83,7 @@ Targets of release 1.3, from run r9:
 | static IR drop | 1.13% | within 3% per rail | VDD 1.14%, VSS 1.06% | sign-off |
 | coverage; mutants | 99.2% / 98.4%; 27 of 30, 18 of 20 | the bars; survivors answered | 99.25% / 98.43%; 27 of 30, 18 of 20 | sign-off, `runs/mutants.rst` |
 | outline, pins, constraints, floorplan | release 1.1's | unchanged; die area goal passes | unchanged; goal passed | sign-off `goals` |
-| CI | 21 steps, about 27 min | spare check and faults in, about 30 min | 14 steps and a free-space check; figures of the release head's dry run in `runs/release_1_3.rst` | `.ci/run` |
+| CI | 21 steps, about 27 min | spare check and faults in, about 30 min | 14 steps and a free-space check, about 28 min with four threads beside the release run | `.ci/run` |
 
 The specification's targets, measured on release 1.3 in run r9:
 
@@ -103,7 +108,7 @@ The specification's targets, measured on release 1.3 in run r9:
 
 ## Closed and open
 
-Closed on the release 1.3 layout (r9):
+Closed on the release 1.3 layout (r9, and r10 under the release bars):
 function (bench with the zero-weight runs, coverage, mutants, gate
 simulation), logic (equivalence and RTL checks of sign-off with the spares in
 place, structure, crossings), timing in `func` and `shift` at SS, TT and FF
@@ -113,8 +118,8 @@ clock power and the zero-weight cycles; and the project's checks: spare
 check with its three planted faults, drain stage balance, clone record, clock
 reports, SLVT share, floorplan and scan design check, scan shift simulation,
 four-state reset simulation, counter proof, result ring and array enable
-checks, and equivalence of the synthesized and routed netlists with the RTL.
-The release run builds and checks the hand-off views. The register clock skew is within the tree's 30 ps bound
+checks, equivalence of the synthesized and routed netlists with the RTL, and
+the views check (r10). The register clock skew is within the tree's 30 ps bound
 (26.4 ps), the placed cells without spares (74,972) and the `clk` tree
 buffers (781) are within their targets, and two make calls at once in one build folder no longer
 collide (`runs/release_1_3.rst`, section Concurrent make calls).
