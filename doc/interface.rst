@@ -206,7 +206,9 @@ through the APB bridge. Bits not listed read 0 and ignore writes.
      - CONTROL
      - RW
      - 0
-     - ``[0]`` RUN: score queued patches
+     - ``[0]`` RUN: score queued patches, ``[1]`` WEIGHTED_ONLY: a window
+       whose kept results all have weight 0 scores 0 with ZERO set, as in
+       release 1.1, instead of the unweighted mean
    * - 0x008
      - STATUS
      - RO
@@ -311,6 +313,14 @@ Requests that meet
      - SCORE is the unweighted mean of their scores, rounded half up, and ZERO
        is set. The pool walks the results twice, so the word and the next patch
        start come later (*oatmeal-VQA specification*, section Output pool)
+   * - Same window with CONTROL.WEIGHTED_ONLY at 1
+     - SCORE 0, ZERO set, FRAMES and CUT as formed, with no second walk and
+       release 1.1's timing
+   * - CONTROL written while a window score is formed
+     - the pool reads WEIGHTED_ONLY once a window, in the cycle that decides
+       the second walk. A write accepted by the core registers in that cycle
+       applies from the next window, and one accepted earlier applies to this
+       window (*oatmeal-VQA specification*, section Output pool)
    * - Window that keeps no result (FRAMES 0): more than 128 results written
        since the core reset, and the newest 128 all of the window's frame
      - SCORE 0, ZERO set

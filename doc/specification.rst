@@ -494,15 +494,20 @@ set has been written, the pool forms the window score of that patch's frame
       * - ``den > 0``
         - ``floor((2 num + den) / (2 den))``, the weighted mean rounded half up
         - 0
-      * - ``den = 0``, FRAMES > 0
+      * - ``den = 0``, FRAMES > 0, WEIGHTED_ONLY = 0
         - ``floor((2 s + n) / (2 n))``, the unweighted mean rounded half up
+        - 1
+      * - ``den = 0``, FRAMES > 0, WEIGHTED_ONLY = 1
+        - 0
         - 1
       * - FRAMES = 0
         - 0
         - 1
 
+   WEIGHTED_ONLY is bit 1 of the CONTROL register.
+
 The unweighted mean comes from a second walk. When the first walk ends with
-``den = 0`` and FRAMES > 0, the pool reads the same entries again from the
+``den = 0``, FRAMES > 0 and WEIGHTED_ONLY at 0, the pool reads the same entries again from the
 newest, through the same stages and accumulators, with every weight taken
 as 1. Every kept entry of such a window has weight 0, so the pool only sets the
 low bit of each weight it reads. The sums then hold ``s`` and ``n``, the
@@ -525,6 +530,21 @@ walk over all 128 held entries, adds 151 cycles. No patch starts while a
 window is being formed, so the next patch start comes at most 151 cycles later
 as well. Windows with ``den > 0`` or FRAMES = 0 keep
 their release 1.1 timing and scores.
+
+Firmware can ask for release 1.1's score instead by setting
+CONTROL.WEIGHTED_ONLY. The pool reads the bit once a window, in the cycle that
+decides the second walk. That is the third cycle after the check of the entry
+at which the first walk stops, and the one after ``den`` is compared with 0.
+With the bit at 1 in that cycle, a window with ``den = 0`` and FRAMES > 0
+takes no second walk. Its word is pushed with SCORE 0, ZERO set and FRAMES and
+CUT as formed, two cycles later, as a window with FRAMES = 0 is. The bit
+changes no other window.
+
+The register is loaded at the clock edge that ends the cycle in which the core
+registers accept a CONTROL write. A write accepted in the deciding cycle
+therefore leaves the window with the value held before the write, and the
+next window gets the new value. A write accepted in any earlier cycle applies
+to the window. A core reset clears the bit together with RUN.
 
 Clocks, resets and modes
 ========================
@@ -943,9 +963,17 @@ base layers as they are:
 
 * A spare is never moved, resized, swapped or removed.
 * A gate in use keeps its unused inputs on its tie net.
-* A flip-flop in use keeps its clock and its place on the chain, so it stays
-  scanned. Its data input is taken off the low tie in metal.
+* A flip-flop in use keeps its place on the chain, so it stays scanned. Its
+  data input is taken off the low tie in metal.
+* A flip-flop in use keeps its clock when the gate above it is enabled in
+  every cycle in which the new register must load. Otherwise its clock pin
+  moves in metal onto a nearby leaf of the ``clk`` tree that no gate stops.
 * Outputs of spares left unused stay open.
 
 Under these rules a change that keeps ``base_layers`` in its ``frozen`` table
-needs no ``except`` entry for the spares it uses.
+needs no ``except`` entry for the spares it uses, except that a moved clock pin
+adds a sink to the tree. Where the ``frozen`` check reports that sink, the
+configuration lists the flip-flop under ``except`` with the reason. The
+flip-flop's two scan hops, from its chain neighbour and to the next one, then
+cross leaves. Their hold is checked at the fast corner in ``shift`` mode and
+padded with spare buffers where it falls short.
