@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # tools/equiv.sh [NETLIST...] | tools/equiv.sh --broken | tools/equiv.sh --broken-clone
 # EQUIV_FILES names another file list (an ECO's patched copy) and EQUIV_WORK another work folder;
-# EQUIV_BROKEN_NETLIST and EQUIV_BROKEN_CELLS move the --broken gate to another netlist and instance prefix
+# EQUIV_BROKEN_NETLIST and EQUIV_BROKEN_CELLS move the --broken gate to another netlist and instance prefix;
+# EQUIV_RENAME ("INSTANCE=NAME ...") gives registers of the netlist the RTL's names in the proved copy
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -128,6 +129,24 @@ prove() {
     END { if (removed != 1 || declared != 1) exit 1 }
   ' "$netlist" > "$work/in/layout.v" || fail "scan_out not taken off a copy of $netlist"
 
+  # eqcheck pairs registers by name, so a spare flip-flop that a metal-only change put in use takes the name of
+  # the RTL register that it holds
+  local pair from to
+  for pair in ${EQUIV_RENAME:-}; do
+    from=${pair%%=*}
+    to=${pair#*=}
+    if grep -qF -e "\\$to " -e " $to " "$work/in/layout.v"; then
+      fail "$to is already a name in $netlist"
+    fi
+    awk -v from="$from" -v to="$to" '
+      ($2 == from || $2 == "\\" from) && $3 ~ /^\(/ { $2 = "\\" to; renamed++ }
+      { print }
+      END { if (renamed != 1) exit 1 }
+    ' "$work/in/layout.v" > "$work/in/renamed.v" || fail "no single instance $from in $netlist"
+    mv "$work/in/renamed.v" "$work/in/layout.v"
+    echo "$from proved as $to"
+  done
+
   # fill, decap and tap cells have neither pins nor a timing view
   local physical
   physical=$(grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)\s' "$netlist" | tr -d ' \t' | sort -u | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g' || true)
@@ -224,7 +243,9 @@ if [ "${1:-}" = "--broken" ]; then
   broken=$base/${design}_broken.v
   mkdir -p "$base"
   awk -v cells="$cells" '
-    !done && /^[ \t]*AND2x2_ASAP7_75t_R \\/ && index($2, "\\" cells) == 1 { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); print "changed: " $0 > "/dev/stderr"; done = 1 }
+    !done && ((/^[ \t]*AND2x2_ASAP7_75t_R \\/ && index($2, "\\" cells) == 1) || (/^[ \t]*AND2x2_ASAP7_75t_[LR] [^\\]/ && index($2, cells) == 1)) {
+      sub(/AND2x2_ASAP7_75t_/, "OR2x2_ASAP7_75t_"); print "changed: " $0 > "/dev/stderr"; done = 1
+    }
     { print }
     END { if (!done) exit 1 }
   ' "$synthesized" > "$broken" || fail "no AND gate of ${named:-the APB bridge} in $synthesized"
