@@ -220,19 +220,21 @@ formal-counter:
 ci:
 	scripts/ci.sh
 
-# the whole sign-off from a clean checkout, then the project's own checks of what it does not measure; each step
-# runs even when another fails
+# the whole sign-off from a clean checkout, then the project's own checks of what it does not measure, for the
+# base layout and for ECO 2 on it (eco/); the sign-off runs go one at a time, and each step runs even when another fails
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 FINAL_DB = $(BUILD)/6_final.odb
-SIGNOFF_STEPS = signoff-base project-checks
+SIGNOFF_STEPS = signoff-base signoff-eco project-checks eco-project-checks
 
-.PHONY: signoff signoff-base project-checks cell-origin final-clock-tree final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift power-groups
-signoff: $(STAMPS)/final.done
+.PHONY: signoff signoff-base signoff-eco project-checks cell-origin final-clock-tree final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift power-groups
+signoff: $(STAMPS)/final.done eco-synth eco
 	$(MAKE) -k $(SIGNOFF_STEPS)
 
 # no sub-make on these lines, so that make -n only prints them
 signoff-base: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+signoff-eco: eco eco-synth
+	signoff run $(ECO_CONFIG) -j 6 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # each check runs even when another fails
 project-checks: spare-check final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv cell-origin final-clock-tree power-groups
@@ -305,3 +307,4 @@ views: $(STAMPS)/final.done
 	grep -E '^(views check|Error)' $(BUILD)/logs/views_check.log; \
 	[ $$status -eq 0 ] && grep -q '^views check: every view passed' $(BUILD)/logs/views_check.log
 
+include eco/source.mk eco/layout.mk eco/checks.mk

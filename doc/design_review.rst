@@ -307,3 +307,63 @@ specification (section Spare cells), the flow and the spare check.
        on the chain and the output on the chain only. The loaded-output fault
        is planted on a gate.
      - spare check's planted fault of a spare gate with a loaded output
+
+Metal-only ECO 2
+================
+
+ECO 2 (release 1.4) adds CONTROL.WEIGHTED_ONLY and makes the change on the
+routed release 1.3 layout from its spare cells and new wires alone. Its plan was
+reviewed before filing by a reviewer who had no part in it. The reviewer was
+given the requirements, the specification, release 1.3's record and spare
+table, the RTL, the spare stage and check, release 1.2's ECO scripts and
+sign-off's help, and worked cases by reading. The fixes are in the
+specification (sections Output pool and Spare cells), the bench patch and the
+ECO's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - The design description holds twelve bench runs, sign-off's most. Five
+       new runs for the bit give the ECO's bench 13 to 17, so its ``design``
+       check fails and neither configuration can pass.
+     - high
+     - The cases go into the existing runs ``zero_mean``, ``zero_cycles``,
+       ``apb``, ``core_reset`` and ``reset_sweep``. ``zero_cycles`` prints a
+       second FIGURE line for the cycles per patch with the bit set.
+     - ``design`` and ``bench`` of the ECO configuration; goal
+       ``bench_zero_weight_only_patch_cycles``
+   * - Q2
+     - Release 1.3's CI took about 28 minutes, and release 1.2's ECO steps
+       about 7.5 with eight threads, four of them its early sign-off. With the
+       spare check on a second layout CI comes to about 36 minutes.
+     - medium
+     - The ECO's early sign-off stays out of CI. Its placement, taps and
+       constraints are release 1.3's, which CI's early sign-off of the base
+       judges, and the ``frozen`` check holds the placement.
+     - CI dry runs of release 1.4
+   * - Q3
+     - The spare stage sets ``dont_touch`` on each cluster's tie nets. The
+       database refuses to take the spare flip-flop's data input off its low
+       tie, so the ECO stage stops at its first edit.
+     - high
+     - The protection comes off the used spares, their clusters' tie nets and
+       the nets they join while the edit runs, and goes back after it.
+     - ECO stage ``7_1_eco_edit``
+   * - Q4
+     - The specification (section Spare cells, Use in a metal-only change)
+       keeps a used flip-flop on its clock. No spare near the registers sits
+       under a gate that is enabled on CONTROL writes and in reset, so a
+       WEIGHTED_ONLY register on its own clock misses writes.
+     - high
+     - The rule now lets the clock pin move onto a nearby leaf that no gate
+       stops, with the ``except`` entry that a run shows to be needed and the
+       hold check of the flip-flop's two scan hops.
+     - ``frozen`` and ``slack`` of the ECO configuration; hold of the two
+       scan hops in the ECO record

@@ -2,10 +2,6 @@ source flow/settings.tcl
 set_thread_count $::env(THREADS)
 read_libraries
 read_views
-
-# the edited layout with the routed wiring of the changed nets in place of none
-exec python3 flow/eco2_splice.py $results/7_1_eco_edit.def $results/7_2_eco_route.def $reports/eco2_nets.txt \
-  $results/7_3_eco_splice.def
 read_def $results/7_3_eco_splice.def
 
 write_def $results/6_final.def

@@ -70,6 +70,17 @@ step equivalence make equiv
 step spare_check make spare-check
 step spare_faults make spare-faults
 
+# metal-only ECO 2 on the final layout, with its own route gate, chains, equivalence and spare check
+# the ECO's early sign-off is left out because the ECO keeps release 1.3's placement, taps and constraints, which the
+# base's early sign-off above judges, and the frozen check of its sign-off configuration holds the placement
+step eco_source make eco-source
+step eco_decide_check make eco-decide-check
+step eco_flow make eco THREADS="$threads"
+step eco_route_gate make eco-route-gate
+step eco_scan_shift make eco-scan-shift
+step eco_equivalence make eco-equiv THREADS="$threads"
+step eco_spare_check make eco-spare-check
+
 echo "failed steps: ${failures[*]:-none}; open steps listed in signoff/pending: $open"
 echo "$passed passed, $failed failed; build/ holds $(du -sh build/ | cut -f1), $(df -Ph build/ | awk 'NR == 2 { print $4 }') free"
 [ "$failed" -eq 0 ]

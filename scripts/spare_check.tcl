@@ -65,6 +65,57 @@ if {![dict size $plan]} {
   stop "$::env(PLAN) plans no spare cell"
 }
 
+# eco mode: USED lists the spares that a metal-only change connected. They must stand where the plan put them, with
+# the planned master, and are excused the rules of unused spares. Every other spare keeps all its rules
+set used {}
+set eco_mode [expr {[info exists ::env(USED)] && $::env(USED) ne ""}]
+if {$eco_mode} {
+  if {![file isfile $::env(USED)]} {
+    stop "no USED $::env(USED)"
+  }
+  set in [open $::env(USED)]
+  set header ""
+  set line_number 0
+  while {[gets $in line] >= 0} {
+    incr line_number
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {$header eq ""} {
+      set header $line
+      if {$header ne "instance,kind,master,x_um,y_um,orientation,function"} {
+        stop "$::env(USED): header not known: [string range $line 0 99]"
+      }
+      continue
+    }
+    set fields [split $line ,]
+    lassign $fields name kind master x y orient
+    set function [join [lrange $fields 6 end] ,]
+    if {[llength $fields] < 7 || $name eq "" || $kind eq "" || $master eq "" || ![string is double -strict $x] ||
+        ![string is double -strict $y] || $orient eq "" || [string trim $function] eq ""} {
+      stop "$::env(USED) line $line_number not understood: [string range $line 0 99]"
+    }
+    if {[dict exists $used $name]} {
+      stop "$::env(USED) line $line_number: $name is listed twice"
+    }
+    dict set used $name 1
+    if {![dict exists $plan $name]} {
+      finding $name "listed as used but not a planned spare"
+      continue
+    }
+    set entry [dict get $plan $name]
+    if {$kind ne [dict get $entry kind] || $master ne [dict get $entry master]} {
+      finding $name "listed as used as $kind $master, planned as [dict get $entry kind] [dict get $entry master]"
+    }
+    if {abs($x - [dict get $entry x]) > 0.0015 || abs($y - [dict get $entry y]) > 0.0015 || $orient ne [dict get $entry orient]} {
+      finding $name [format "listed as used at %.3f %.3f %s, planned at %.3f %.3f %s" $x $y $orient \
+        [dict get $entry x] [dict get $entry y] [dict get $entry orient]]
+    }
+  }
+  close $in
+  if {![dict size $used]} {
+    stop "$::env(USED) lists no spare"
+  }
+}
+
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -391,7 +442,11 @@ dict for {name inst} $spares {
       }
     }
     flop {
-      tied_to_own $name [$inst findITerm D]
+      if {![dict exists $used $name]} {
+        tied_to_own $name [$inst findITerm D]
+      } elseif {[lindex [tie_cluster [[$inst findITerm D] getNet]] 0] ne ""} {
+        finding $name "listed as used, but D is still on a tie net"
+      }
       lassign [clock_path [$inst findITerm CLK]] leaf gates reason
       if {$reason ne ""} {
         finding $name $reason
@@ -418,8 +473,10 @@ dict for {name inst} $spares {
         }
         set expected [pin_name $expected]
         lassign [scan_loads [[$inst findITerm QN] getNet]] reached other
-        foreach load $other {
-          finding $name "QN loads $load, which is not a scan input"
+        if {![dict exists $used $name]} {
+          foreach load $other {
+            finding $name "QN loads $load, which is not a scan input"
+          }
         }
         set reached [lmap load $reached {pin_name $load}]
         foreach load $reached {
@@ -434,6 +491,22 @@ dict for {name inst} $spares {
       dict set flop_records $name [list $leaf [expr {[llength $gates] ? [join $gates " "] : "ungated"}] $chain $position]
     }
     default {
+      if {[dict exists $used $name]} {
+        set driven 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+          if {![signal_pin $iterm] || [$iterm getNet] eq "NULL"} continue
+          if {[$iterm isInputSignal] && [lindex [tie_cluster [$iterm getNet]] 0] eq ""} {
+            set driven 1
+          } elseif {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+            set loaded 1
+          }
+        }
+        if {!$driven || !$loaded} {
+          finding $name "listed as used, but [expr {$driven ? "its output is open" : "every input is tied"}]"
+        }
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {![signal_pin $iterm]} continue
         if {[$iterm isInputSignal]} {
@@ -539,7 +612,7 @@ dict for {name entry} $plan {
     if {$written ne $net} {
       finding $name "pin $pin on '$written' in $netlist, on '$net' in $database"
     }
-    if {[dict get $entry kind] in $gate_kinds && [$iterm isOutputSignal] && $written ne "" &&
+    if {[dict get $entry kind] in $gate_kinds && ![dict exists $used $name] && [$iterm isOutputSignal] && $written ne "" &&
         ([dict get $net_uses $written] > 1 || [dict exists $ports [regsub {\[\d+\]$} $written ""]])} {
       finding $name "output $pin reaches other pins in $netlist over net $written"
     }
@@ -570,6 +643,7 @@ set rows {}
 set usable {}
 dict for {name inst} $spares {
   if {![regexp {^spare\d+_(.+)_\d+$} $name -> kind] || $kind ni [concat $gate_kinds flop] || ![$inst isPlaced]} continue
+  if {[dict exists $used $name]} continue
   set box [$inst getBBox]
   dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
   lappend usable [list $name $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -686,7 +760,7 @@ foreach spare $usable {
 }
 foreach {kind need} $spare_pool_needs {
   set have [expr {[dict exists $pool_have $kind] ? [dict get $pool_have $kind] : 0}]
-  if {$have < $need} {
+  if {$have < $need && !$eco_mode} {
     finding pool "short of $kind, $have within $spare_pool_reach um of the pool's control registers and $need needed"
   }
 }
@@ -767,7 +841,25 @@ puts "spare check: [join [lmap kind $kinds {format "%s %d" $kind [count_of $by_k
 puts [format "spare check: reach: %d logic cells, %d outside the SRAM channels, worst %.2f um (%s), %d beyond %.1f um" \
   $measured $outside [um $worst] $worst_cell [llength $beyond] $spare_reach]
 puts "spare check: [llength $pool_points] pool control registers; within $spare_pool_reach um, have of need: [join \
-  [lmap {kind need} $spare_pool_needs {format "%s %d/%d" $kind [count_of $pool_have $kind] $need}] {, }]"
+  [lmap {kind need} $spare_pool_needs {format "%s %d/%d" $kind [count_of $pool_have $kind] $need}] {, }][expr {$eco_mode ? \
+  " (spares left, a record)" : ""}]"
+if {$eco_mode} {
+  set used_by_kind {}
+  dict for {name item} $used {
+    if {[dict exists $plan $name]} {
+      dict incr used_by_kind [dict get $plan $name kind]
+    }
+  }
+  puts "spare check: [dict size $used] used by the change ([file tail $::env(USED)]): [join [lmap kind $kinds {format "%s %d" $kind \
+    [count_of $used_by_kind $kind]}] {, }]; reach, pool and units count the spares left"
+  dict for {name item} $used {
+    if {![dict exists $spares $name]} continue
+    set inst [dict get $spares $name]
+    lassign [$inst getLocation] x y
+    puts [format "spare check: used %s: %s at %.3f %.3f %s, %s" $name [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient] \
+      [expr {[lsearch -glob $findings "$name: *"] < 0 ? "as planned" : "see its findings"}]]
+  }
+}
 foreach unit $units {
   puts "spare check: $unit: [join [lmap kind [concat $gate_kinds flop] {format "%s %d" $kind [count_of $unit_table "$unit $kind"]}] {, }]"
 }
@@ -819,6 +911,28 @@ foreach unit $units {
 }
 close $out
 puts "spare check: written to $cells_file and $reach_file"
+
+# spares left by kind within the reach of each unit's cells, in the whole block, and those the change used
+if {$eco_mode} {
+  set left_file [expr {[info exists ::env(OUTPUT_LEFT)] && $::env(OUTPUT_LEFT) ne "" ? $::env(OUTPUT_LEFT) : "runs/spares_left.csv"}]
+  set left_by_kind {}
+  foreach spare $usable {
+    dict incr left_by_kind [lindex $spare 1]
+  }
+  file mkdir [file dirname $left_file]
+  set out [open $left_file w]
+  puts $out "# generated by scripts/spare_check.tcl from $database, [file tail $::env(USED)] and [file tail $::env(PLAN)] ($result):\
+    spare gates and flip-flops left unused, by kind, within $spare_reach um of each unit's cells and in the whole block, and\
+    those that the change used"
+  puts $out "group,[join [concat $gate_kinds flop] ,]"
+  foreach unit $units {
+    puts $out "$unit,[join [lmap kind [concat $gate_kinds flop] {count_of $unit_table "$unit $kind"}] ,]"
+  }
+  puts $out "block,[join [lmap kind [concat $gate_kinds flop] {count_of $left_by_kind $kind}] ,]"
+  puts $out "used,[join [lmap kind [concat $gate_kinds flop] {count_of $used_by_kind $kind}] ,]"
+  close $out
+  puts "spare check: spares left written to $left_file"
+}
 
 if {[llength $findings]} {
   foreach line $findings {
