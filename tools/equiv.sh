@@ -2,7 +2,8 @@
 # tools/equiv.sh [NETLIST...] | tools/equiv.sh --broken | tools/equiv.sh --broken-clone
 # EQUIV_FILES names another file list (an ECO's patched copy) and EQUIV_WORK another work folder;
 # EQUIV_BROKEN_NETLIST and EQUIV_BROKEN_CELLS move the --broken gate to another netlist and instance prefix;
-# EQUIV_RENAME ("INSTANCE=NAME ...") gives registers of the netlist the RTL's names in the proved copy
+# EQUIV_RENAME ("INSTANCE=NAME ...") gives registers of the netlist the RTL's names in the proved copy;
+# EQUIV_BROKEN_UNPROVED accepts an INCONCLUSIVE end of --broken as well as NOT-EQUIVALENT
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -257,6 +258,14 @@ if [ "${1:-}" = "--broken" ]; then
     *NOT-EQUIVALENT*)
       echo "EQUIV BROKEN SEEN: $verdict"
       exit 0
+      ;;
+    *"INCONCLUSIVE (exit 2)"*)
+      # a gate whose fault shows only after an APB read or a whole window has no difference within eqcheck's
+      # search; with EQUIV_BROKEN_UNPROVED set, such a netlist must only fail to be proved
+      if [ -n "${EQUIV_BROKEN_UNPROVED:-}" ]; then
+        echo "EQUIV BROKEN NOT PROVED: $verdict"
+        exit 0
+      fi
       ;;
   esac
   fail "the broken netlist ended without a difference: $verdict"
