@@ -81,12 +81,14 @@ eco-reset-x: $(ECO_DONE) $(ECO_STAMPS)/source.done
 eco-equiv: $(ECO_DONE) $(ECO_STAMPS)/source.done
 	$(ECO_EQUIV) $(ECO_FINAL).v
 
-# bad input: a used spare AND2 becomes an OR2 in the routed netlist, which must end not equivalent
+# bad input: a used spare AND2 becomes an OR2 in the routed netlist, which must not be proved. Its fault shows only
+# after a CONTROL access crosses the bridge, deeper than the prover searches, so it ends INCONCLUSIVE rather than
+# NOT-EQUIVALENT
 eco-equiv-broken: $(ECO_DONE) $(ECO_STAMPS)/source.done
 	gate='$(ECO_BROKEN_GATE)'; \
 	if [ -z "$$gate" ]; then gate=$$(awk -F, '!/^[ \t]*(#|$$)/ && ++rows > 1 && $$2 == "and2" { print $$1; exit }' $(ECO_USED)); fi; \
 	[ -n "$$gate" ] || { echo "no used spare AND2 in $(ECO_USED), and ECO_BROKEN_GATE is not set"; exit 1; }; \
-	EQUIV_BROKEN_NETLIST=$(ECO_FINAL).v EQUIV_BROKEN_CELLS=$$gate $(ECO_EQUIV) --broken
+	EQUIV_BROKEN_NETLIST=$(ECO_FINAL).v EQUIV_BROKEN_CELLS=$$gate EQUIV_BROKEN_UNPROVED=1 $(ECO_EQUIV) --broken
 
 # records from the ECO's sign-off run: power by group, each SRAM and the drop, and the clock tree
 eco-power-groups: $(ECO_DONE)

@@ -74,13 +74,16 @@ scheme = "reset"
 from = ["apb_reset", "reset_apb"]
 reason = "each domain's reset is synchronized into the other domain to clear the other half of the bridge"
 
-# the ECO starts from release 1.3's routed database and changes it in metal alone. logic and netlist are left out
-# because spare cells are rewired into the function; M6 and the layers above it keep their shapes
+# the ECO starts from release 1.3's routed database and changes it in metal alone: spare cells are connected with
+# new wires and vias on M5 and below, and no cell is added, removed or moved. logic and netlist are left out
+# because spare cells are rewired into the function; V5 and every layer above keep their shapes. The one entry
+# under except is the sink that the first record run (r11) reported
 [frozen]
 start = "build/oatmeal_vqa/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change on release 1.3's layout: spare cells are connected with new wires and vias on M5 and below, and no cell is added, removed or moved"
+except = ["spare12_flop_0"]
+reason = "spare12_flop_0 holds CONTROL.WEIGHTED_ONLY; its clock pin moves in metal from a processing element's clock gate, whose enable covers no CONTROL write and no reset cycle, onto the ungated leaf of clkbuf_leaf_89_clk, so that it loads on every CONTROL write and in reset"
 
 [[goal]]
 figure = "cells_added"
