@@ -8,27 +8,29 @@ one instance. These notes give what the chip needs to place, supply, connect
 and time the macro. Port behaviour is specified in *oatmeal-VQA interface*,
 and the units, clocks and modes in *oatmeal-VQA specification*.
 
-These notes describe release 1.3. Its RTL has the function of release 1.2,
-in which a window whose saliency weights sum to zero is scored by the
-unweighted mean (*oatmeal-VQA specification*, section Output pool). Its
-layout is new and holds spare cells for later metal-only changes (section
-`Spare cells`_). Outline, pins, supply grid, constraints and port budgets are
-unchanged from release 1.1.
+These notes describe release 1.4. It is release 1.3's layout with metal-only
+ECO 2, which adds CONTROL bit 1, WEIGHTED_ONLY (*oatmeal-VQA interface*,
+CONTROL; *oatmeal-VQA specification*, section Output pool). The ECO connects
+12 spare cells with wires and vias on M1 to M5 and moves no cell, so the
+outline, pins, LEF abstract, supply grid, placement, constraints and port
+budgets are release 1.3's, and release 1.1's before it. The function of
+release 1.3 is kept with the bit at 0, its reset value.
 
-Figures come from run r9, the whole sign-off of the release 1.3 layout
-(commit ``a28f777``) with its record written (``make final``, then ``make
-signoff SIGNOFF_FLAGS=--record``, which also runs the project's own checks),
-which gave SIGNOFF PASS. The figures of the views come from ``make views`` in
-release run r10 on a clean checkout of the release commit ``db31390``, whose
-layout equals r9's byte for byte, called the views run below. Both runs are
-recorded in ``runs/release_1_3.rst``. To
-rebuild the views, run ``make final`` and then ``make views`` in a checkout of
-the release commit.
+Figures come from run r9 of release 1.3 where the ECO changes nothing, and
+from run r11, the whole sign-off of the ECO layout with its record written
+(``signoff run signoff/oatmeal_vqa_eco2.toml --record``), where it does:
+logic and clock power 16.483 mW on the workload at TT (16.48 mW in r9), the
+spare cells 0.0129 mW (0.0118), setup and hold +7.4 and +12.4 ps, register
+clock skew 26.4 ps. Both runs are recorded in ``runs/release_1_3.rst`` and
+``runs/release_1_4.rst``. The views of release 1.4 are those of the ECO
+layout: run ``make final``, ``make eco`` and ``make eco-views`` in a checkout
+of the release commit, and they are written to ``build/eco2/views/``.
 
-Releases 1.1 (commit ``37cd430``) and 1.2 (commit ``21f81ea``) came before
-it. Release 1.2 was release 1.1's routed layout with functional ECO 1 made on
-it. The ECO layout and its views command ``make eco-views`` no longer exist at
-the head, so release 1.2's views are rebuilt in a checkout of ``21f81ea`` with
+Releases 1.1 (commit ``37cd430``), 1.2 (commit ``21f81ea``) and 1.3 (commit
+``db31390``) came before it. Release 1.2 was release 1.1's routed layout with
+functional ECO 1 made on it, and release 1.3 folded ECO 1 into the RTL and
+laid the block out again with spare cells. Each is rebuilt in a checkout of
+its commit: ``make final`` for 1.1 and 1.3, then ``make views``, and for 1.2
 ``make final``, ``make eco-source eco-synth eco`` and ``make eco-views``.
 
 Outline
@@ -584,9 +586,23 @@ front of it is enabled. The gates and ties drew 0.0009 mW, all of it leakage.
 ``runs/power_groups.csv`` gives the spares' own power in rows of their own,
 apart from the units.
 
-A later metal-only change on this layout is made with these spares and leaves
+A metal-only change on this layout is made with these spares and leaves
 every cell in its place. The LEF abstract, pins, supply straps and outline
 stay as they are, and only wires and vias on the signal layers change.
+
+Release 1.4 uses 12 of the spares for ECO 2: the flip-flop, both inverters
+and the repeater of cluster ``spare12`` and an inverter of ``spare13`` on the
+way from the register block to the pool, eight gates of ``spare42`` at the
+APB bridge and register block (OR2, NOR2, one inverter, AO22, one AND2, one
+NAND2, OA21) and a NAND2 of ``spare35`` at the pool. They are listed with
+what each implements in ``runs/release_1_4.rst``. The flip-flop
+``spare12_flop_0`` holds WEIGHTED_ONLY. Its clock pin left its processing
+element's clock gate for the ungated leaf ``clknet_leaf_89_clk``, and it
+stays on scan chain 7 at position 713. ``runs/eco2/spares_left.csv`` gives the
+862 spare gates and flip-flops left (the 92 tie cells apart) by kind, in all
+and within reach of each unit. ``spare42`` keeps 11 of its 19: an INVx2, the
+four BUFx2, a NAND2, a NOR2, two AND2, the AO21, the XNOR2 and the flip-flop.
+The pool's nine clusters lost one NAND2 between them.
 
 Hand-off views
 ==============

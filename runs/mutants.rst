@@ -117,3 +117,19 @@ the same files. In record runs r7 and r9 the mutant check of
 ``signoff/oatmeal_vqa.toml`` caught or proved equivalent 27 of 30 and 18 of
 20, against bars of 26 and 14, and the survivors are the five above: all 15,
 18 and 25 and control 90 and 110, each with the answer given in its table.
+
+Release 1.4
+-----------
+
+Release 1.4's mutants are drawn from ECO 2's patched copy in
+``build/eco2/src``. In record run r11 the mutant check of
+``signoff/oatmeal_vqa_eco2.toml`` caught or proved equivalent 27 of 30 and 18
+of 20, against bars of 26 and 14. The survivors are the same five changes:
+all 15, 18 and 25 and control 90 and 110, each answered in its table above. No
+mutant fell in the patch's own lines at the default draw. The patch is covered
+instead by the faults that its bench was seen failing on: the patched bench
+fails ``apb``, ``core_reset``, ``zero_mean``, ``zero_cycles`` and
+``reset_sweep`` on release 1.3's RTL, a copy without the bit's reset fails
+``core_reset`` and ``reset_sweep``, and the deciding-cycle check fails on a
+pool that sees a CONTROL write in the cycle it is accepted (``make
+eco-decide-check``).

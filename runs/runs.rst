@@ -420,6 +420,115 @@ given.
      - not read
      - 0 (sign-off routing and DRC)
      - 75,938 cells with 966 spares, 12,467 um2
+   * - e1
+     - ECO 2 on release 1.3's final database (``release_1_4.rst``, Closure):
+       spare flip-flop beside RUN on RUN's leaf, inverter and three BUFx2
+       to the pool
+     - ECO edit, timed on the placement
+     - -42.3 (through the change)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - no cell added or moved
+   * - e2
+     - e1 with the buffers on the flip-flop's QN and a NAND2 at the pool
+     - ECO edit
+     - -54.3 (through the change)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - no cell added or moved
+   * - e3
+     - the register in a pool cluster on the pool's leaf
+     - ECO edit
+     - -136.0 (its input)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - no cell added or moved
+   * - e4
+     - e1 with four inverting INVx2 repeaters and a NAND2
+     - ECO edit
+     - -6.4 (through the change)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - no cell added or moved
+   * - e5
+     - e4 with a pin swap on a restart OR4 and a second inverter on QN
+     - ECO edit
+     - -14.8 (through the change)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - no cell added or moved
+   * - A1
+     - the register in ``spare12``, 42 um toward the pool
+     - ECO edit
+     - -27.2 (through the change)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - no cell added or moved
+   * - e6
+     - A1 with QN lightly loaded, two stages to the pool
+     - ECO edit
+     - -3.1 (the FRAMES = 0 term)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - no cell added or moved
+   * - e7
+     - e6 with the unit-walk restart term gated instead
+     - ECO edit
+     - +12.6 (through the change)
+     - not read
+     - +35.0 (through the change)
+     - not routed
+     - not routed
+     - no cell added or moved
+   * - e8
+     - e7 routed on M2 to M5 with every other net held; register block's own
+       decode tapped; sign-off slack and electrical passed on it (t1)
+     - ECO final
+     - +1.8 on a path through the tapped decode (+6.9 in release 1.3)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - no cell added or moved; M6 and M7 changed on three rerouted nets
+   * - e9
+     - decode from nets with slack, clock leaf and taps below M6; the layout
+       that ``make eco`` builds from ``738c9ea`` on; sign-off slack,
+       electrical and clocks passed on it (t2: setup +7.4, hold +12.4,
+       register skew 26.4 ps)
+     - ECO final
+     - +2.5 (block); +31.6 through the change
+     - 0
+     - +13.9; +16.9 through the change
+     - 0
+     - 0
+     - no cell added or moved; 29 nets changed, on M1 to M5 and V1 to V4
+   * - r11
+     - e9's layout, ``signoff run signoff/oatmeal_vqa_eco2.toml --record``
+       and every project check on the ECO layout (``release_1_4.rst``); then
+       ``--only frozen`` with the ``except`` entry (r11f)
+     - final
+     - +7.4 (sign-off)
+     - 0
+     - +12.4 (sign-off, FF)
+     - not read
+     - 0 (sign-off routing and DRC)
+     - 75,938 cells with 966 spares, 12 in use, 12,467 um2; ``frozen``
+       failed on the moved clock sink, then 16 of 16 with its entry; logic
+       and clock 16.483 mW, register skew 26.4 ps
 
 Runs t7 to t14 began from r7's placement, which the flow rebuilds unchanged
 up to the clock tree. Before them, trees were built on the same placement and

@@ -80,3 +80,11 @@ that release's build (run r5, ``release_1_2.rst``): clone list, drain stage
 slacks, clock reports in both modes at both corners, clock tree, power groups,
 SRAM power, and the 86 cells that the ECO stage added. The head no longer
 builds that layout; release 1.2 builds from its own commit.
+
+``eco2/`` holds the same tables for release 1.4's ECO 2 layout, written by
+``make eco-project-checks`` from run r11's sign-off output and the layout that
+``make eco`` builds: clone list, drain stage slacks, clock reports in both
+modes at both corners, clock tree, power groups and SRAM power, and the spare
+check's tables in ECO mode: the clusters (``spare_cells.csv``), the reach
+over the spares left (``spare_reach.csv``) and the spares left by kind, in all
+and for each unit, with those that the change used (``spares_left.csv``).

@@ -8,44 +8,32 @@ sends one saliency-weighted window score per frame to rate control over a
 64-bit AXI4-Stream. It is one flat ASAP7 block, `oatmeal_vqa`, with 15 SRAM
 macros, a core clock of 1.485 GHz and an APB clock of 200 MHz.
 
-![layout](doc/layout.png)
+![layout](doc/layout_eco2.png)
 
 ## Status
 
-Release 1.3 is the block's next revision. It has release 1.2's function in its
-RTL: a window whose saliency weights sum to zero and that keeps results scores
-the unweighted mean of their scores with ZERO set (ECO 1, *oatmeal-VQA
-specification*, section Output pool). `rtl/` and `tb/` are release 1.1's files
-with ECO 1's RTL and bench changes, as the specification's locked files give
-them. The layout was built afresh and holds 966 spare cells in 46 clusters,
-placed and tied off so that a later change can be made in metal alone
-(specification, section Spare cells). The picture above draws them
-in light blue.
+Release 1.4 adds CONTROL bit 1, WEIGHTED_ONLY, with which firmware restores
+release 1.1's score (SCORE 0, ZERO set, no second walk) for windows whose kept
+results all have weight 0 (*oatmeal-VQA specification*, section Output pool;
+*oatmeal-VQA interface*, CONTROL). It is made in metal alone, as ECO 2 on
+release 1.3's routed layout: 12 of the layout's 966 spare cells, drawn in
+light blue above, are connected with new wires and vias on M1 to M5, and every
+cell of release 1.3, fill included, keeps its master and place. `rtl/` and
+`tb/` stay release 1.3's, which equal the lock; the RTL, bench and model
+changes are patches in `eco/`, applied by `make eco-source` to a copy.
 
-Release 1.3 is commit `db31390`. On a clean checkout of it with eight
-threads, run r10 ran `make final` (5 min 39 s), which rebuilt r9's layout byte
-for byte, then `make signoff SIGNOFF_FLAGS=--release` (59 min 54 s):
-**SIGNOFF PASS** under the release bars, 29 checks passed and five had nothing
-to judge (frozen, antenna, rebuilt, levels, faults), the record check compared
-21 figures with `runs/signoff.csv` and passed, and every project check passed,
-the spare check among them, with every table in `runs/` written again byte for
-byte. `make views` then built and checked every hand-off view (9 min 22 s).
-The commits after `db31390` change only documents and records.
+The release run (`make
+final`, `make eco`, `make signoff SIGNOFF_FLAGS=--release` for both
+configurations with every project check, and the views of the ECO layout, on
+a clean checkout of the release commit) is recorded in the commit after it.
 
-The figures below come from run r9, which ran `make signoff
-SIGNOFF_FLAGS=--record` on commit `a28f777` (about 54 minutes for the sign-off
-and 59 with the project checks, eight threads): **SIGNOFF PASS**, 28 checks
-passed and six had nothing to judge (frozen, antenna, rebuilt, levels,
-faults, record), and every project check passed.
-
-An earlier build of release 1.3, commit `adae6dd` (runs r7 and r8), passed
-sign-off under the release bars with two of its targets open (placed cells
-and `clk` tree buffers); its landing then failed in CI on a full disk, not on
-a check. The clock tree work since (runs t7 to t14 in `runs/runs.rst`) met
-both targets: each processing element's two clock gates now share a leaf,
-the tree aims at a 75 ps register clock slew, the skew trim reaches clock
-gates, and the routed repairs time port budgets 12 ps tighter
-(`runs/release_1_3.rst`, section Closure).
+The ECO figures below come from run r11, `signoff run
+signoff/oatmeal_vqa_eco2.toml --record` on the layout that `make eco` builds
+(commit `738c9ea` and every commit since, byte for byte): 28 checks passed and
+`frozen` failed on the one clock sink that the change moves, which the
+configuration then lists under `except` with its reason (a run of `frozen`
+alone then passed 16 of 16). Every project check on the ECO layout passed on
+the same layout. The record is `runs/release_1_4.rst`.
 
 | Release | Commit | Verdict | Setup / hold (ps) | Power, all / logic and clock (mW) | Placed cells | Record |
 |---|---|---|---|---|---|---|
@@ -53,39 +41,33 @@ gates, and the routed repairs time port budgets 12 ps tighter
 | 1.1 | `37cd430` | SIGNOFF PASS, release bars | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
 | 1.2 | `21f81ea` | SIGNOFF PASS, release bars, both configurations | +7.9 / +12.9 | 67.1 / 16.99 | 74,842 | `runs/release_1_2.rst` |
 | 1.3 | `db31390` | SIGNOFF PASS, release bars | +7.5 / +12.4 | 66.5 / 16.48 | 75,938 with 966 spares | `runs/release_1_3.rst` |
+| 1.4 | this release | r11: 28 passed, `frozen` passed alone with its `except` entry; release run pending | +7.4 / +12.4 | 66.6 / 16.48 | 75,938, 12 spares in use | `runs/release_1_4.rst` |
 
 Every release stays buildable from its commit: check it out and run `make
-final` (release 1.2 also needs `make eco-source eco-synth eco`, as its README
-says). Release 1.2's ECO patches, configuration and stage scripts left the head
-with release 1.3, since their start, release 1.1's routed layout, is no longer
-what the head builds.
+final` (release 1.2 also needs `make eco-source eco-synth eco`, and release
+1.4 `make eco`, with `make eco-source eco-synth` for its sign-off).
 
-Targets of release 1.3, from run r9:
+Targets of release 1.4, from run r11 unless a source says otherwise:
 
-| Figure | Release 1.2 | Target | Release 1.3 | Source |
+| Figure | Release 1.3 (r9, r10) | Target | Release 1.4 | Source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS, release bars, both configurations | SIGNOFF PASS under the release bars, every project check, `make views` checked | SIGNOFF PASS under the release bars, 29 passed, record 21 of 21; every project check; views checked | r10 |
-| function | ECO patches on release 1.1's files | `rtl/` and `tb/` equal the lock; every bench run passes | lock passes; bench 16 of 16 with `+test=zero_mean` and `+test=zero_cycles` | sign-off |
-| cycles per patch | 5,177; zero-weight run 5,450 | the same, within 8,192 | 5,177; 5,450 | sign-off `goals` |
-| equivalence of the final netlist with the RTL | proved | proved with the spares in place | `equiv` and `rtl` passed with no entry for the spares; the project's proof passed | sign-off, `make equiv` |
-| spare cells | none | about 1 to 2% of placed standard cells, the whole mix in every cluster | 966 (1.27%) in 46 clusters of 21 | `runs/spare_cells.csv` |
-| reach | none | logic outside the SRAM channels within 25 um; ECO 1's needs and 2 flip-flops within 15 um of the pool's control registers | worst 23.6 um; every kind met, 12 flip-flops | `runs/spare_reach.csv` |
-| spares intact at GDS | none | every planned spare in place, connected as its kind requires | the spare check holds on the final database and netlist | `make spare-check` |
-| placed standard cells, spares apart | 74,842 | at most 76,000 | 74,972 (77,326 in r7) | `runs/cell_figures.csv` |
-| worst setup / hold | +7.9 / +12.9 ps | not negative | +7.5 / +12.4 ps | sign-off |
-| logic and clock power, workload, TT | 16.99 mW | at most 17.2 mW, spares reported | 16.48 mW, spares 0.012 mW | sign-off, `runs/power_groups.csv` |
-| clock network power; `clk` buffers | 5.33 mW; 923 | at most 5.6 mW; at most 1,000 | 4.76 mW; 781 (1,077 in r7) | `runs/power_groups.csv`, `runs/clock_tree.csv` |
-| register clock skew on `clk` | 30.4 ps | within 30 ps | 26.4 ps | sign-off |
-| SLVT share | 5.7% | at most 7% | 3.9% | SLVT check |
-| hold buffers to scan inputs only; delay cells outside hold | 319; 0 | at most 1,000; 0 | 280; 0 | `runs/cell_figures.csv` |
-| flip-flops held at a constant | 2, listed | each listed, spares as spares | 2 listed; 46 spare flip-flops apart | `runs/cell_figures.csv` |
-| drain stage spread | 31.4 ps | within 70 ps | 28.9 ps | `runs/stage_slack.csv` |
-| static IR drop | 1.13% | within 3% per rail | VDD 1.14%, VSS 1.06% | sign-off |
-| coverage; mutants | 99.2% / 98.4%; 27 of 30, 18 of 20 | the bars; survivors answered | 99.25% / 98.43%; 27 of 30, 18 of 20 | sign-off, `runs/mutants.rst` |
-| outline, pins, constraints, floorplan | release 1.1's | unchanged; die area goal passes | unchanged; goal passed | sign-off `goals` |
-| CI | 21 steps, about 27 min | spare check and faults in, about 30 min | 14 steps and a free-space check, about 28 min with four threads beside the release run | `.ci/run` |
+| sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars for both configurations; every project check on both layouts; ECO views built and checked | r11: 28 passed, `frozen` failed on the moved sink and then passed alone (16 of 16) with its `except` entry; every project check on the ECO layout; release run pending | r11, r11f |
+| frozen | none | passed, `base_layers` and `placement` kept: 0 cells added, removed, moved or resized; nets rerouted reported, the change's own apart | passed with `spare12_flop_0` under `except` (r11f); 0 added, removed, resized, moved; 29 nets rerouted, all the change's own (11 new, 9 routed again after losing a pin, 9 given a branch) | sign-off `frozen` |
+| layers changed | none | listed; aim none above M5; V7 to M9 unchanged | M1, V1, M2, V2, M3, V3, M4, V4, M5; V5 to M9 unchanged | sign-off `frozen`, `runs/release_1_4.rst` |
+| spares used | none | listed by instance, kind, place and function; spares left by kind per unit | 12 (1 flip-flop, 4 INVx2, 2 NAND2, NOR2, AND2, OR2, OA21, AO22), each listed; 862 left | `runs/release_1_4.rst`, `runs/eco2/spares_left.csv` |
+| worst setup / hold | +7.5 / +12.4 ps | not negative in every mode and corner; worst paths through the change given | +7.4 / +12.4 ps; through the change +42.3 ps setup (read data bit 1) and +16.5 ps hold (the flip-flop's scan hop), on sign-off's parasitics | sign-off `slack`; flow timer on sign-off's SPEF |
+| register clock skew on `clk` | 26.4 ps | within 30 ps | 26.4 ps; TT clock-pin slew 46.5 ps | sign-off `clocks` |
+| logic and clock power, workload, TT | 16.48 mW | within 1% of 16.48 mW, at most 17.2 mW | 16.483 mW (+0.02%) | sign-off `goals` |
+| cycles per patch | 5,177; zero-weight run 5,450 | 5,177; 5,450 with the bit clear; the model's count with it set | 5,177; 5,450; 5,299 with the bit set, each window held to the model's time | sign-off `goals`, bench |
+| SLVT share; `clk` buffers; IR drop | 3.9%; 781; 1.14% | unchanged | 3.9%; 781; VDD 1.14%, VSS 1.06% | SLVT check, `runs/eco2/clock_tree.csv`, sign-off `ir` |
+| coverage; mutants | 99.25% / 98.43%; 27 of 30, 18 of 20 | the bars, on the patched copy; survivors answered | 99.25% / 98.43%; 27 of 30, 18 of 20, the same five survivors, answered in `runs/mutants.rst` | sign-off |
+| CI | 14 steps, about 28 min | the ECO steps in, its early sign-off left out with the reason; about 30 min | 21 steps; 21 of 21 in 36 min 21 s on `7c6abb6` with four threads beside r11 | `.ci/run` |
 
-The specification's targets, measured on release 1.3 in run r9:
+The specification's targets, measured on release 1.3 in run r9. On the
+release 1.4 ECO layout (r11) every row holds with the same figures, except
+setup +7.4 ps, the zero-weight run at 5,299 cycles per patch with
+WEIGHTED_ONLY set, 68,278 synthesized cells in the patched copy's synthesis,
+and a drain stage spread of 29.1 ps:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -107,6 +89,21 @@ The specification's targets, measured on release 1.3 in run r9:
 | Equivalence | routed netlist equal to the RTL | proved (synthesized netlist; final netlist in two jobs for its clones) | project checks, r9 |
 
 ## Closed and open
+
+Closed on the release 1.4 ECO layout (r11, with `frozen` in r11f): every
+sign-off check of `signoff/oatmeal_vqa_eco2.toml`, among them the bench with
+WEIGHTED_ONLY in five runs, coverage, mutants and gate simulation on the
+patched copy, `equiv` against the patched copy's synthesis and `rtl` against
+the patched sources, timing, clocks, power, IR drop, DRC and LVS, `frozen`
+(ports, pins, outline, placement, base layers, clock tree with its one
+entry, V5 to M9) and the goals; and every project check on the ECO layout:
+spare check in ECO mode with its planted faults, route gate, chains
+unchanged and shifted, four-state reset, equivalence with the patched RTL,
+the deciding-cycle check and its planted bypass, drain stage balance, clone
+record, clock reports, SLVT share and power groups. Open: the release run
+and the ECO views (`make eco-views`) on a clean checkout of the release
+commit; the ECO's equivalence fault check accepts an INCONCLUSIVE end
+(`runs/release_1_4.rst`, What failed or went unchecked).
 
 Closed on the release 1.3 layout (r9, and r10 under the release bars):
 function (bench with the zero-weight runs, coverage, mutants, gate
@@ -188,7 +185,8 @@ hierarchy does not arise.
 - `runs/`: the run table (`runs/runs.rst`), a record of each run that decided
   something and of each release, and the tables of the release layout
   (`runs/tables.rst`), among them the spare cells (`runs/spare_cells.csv`,
-  `runs/spare_reach.csv`). `runs/eco1/` holds release 1.2's ECO tables.
+  `runs/spare_reach.csv`). `runs/eco2/` holds the ECO 2 layout's tables, the
+  spares left among them, and `runs/eco1/` release 1.2's.
 - `tools/README.rst`: which program runs each step, and their versions.
 
 ## Building
@@ -205,12 +203,18 @@ The test command is `make ci`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow to the final database and GDS; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; the spare check and its planted faults |
+| `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow to the final database and GDS; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; the spare check and its planted faults; for ECO 2, its patched copy, the deciding-cycle check, the ECO stage, its route gate, chains and shift, equivalence and spare check (the ECO's early sign-off is left out: its placement, taps and constraints are release 1.3's, which the base's early sign-off judges, and sign-off's `frozen` holds the placement) |
 | `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff run` of `signoff/oatmeal_vqa.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
+| `make signoff` | every result from a clean checkout to GDS and the ECO layout, then `signoff run` of `signoff/oatmeal_vqa.toml` and of `signoff/oatmeal_vqa_eco2.toml`, and the project's own checks on both layouts; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
 | `make spare-check` | the spare check on the final layout, writing `runs/spare_cells.csv` and `runs/spare_reach.csv` |
 | `make spare-faults` | the spare check seen failing on a spare moved, a spare gate with a loaded output and a spare removed |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, standalone SDCs of both modes per corner, each checked |
+| `make eco-source` | ECO 2's copy of RTL, bench, model and cases in `build/eco2/src`, with the patches of `eco/` applied and the cases written again by the patched model |
+| `make eco` | ECO 2 on the final layout from spare cells: edit, route of the changed nets, splice, final database and GDS in `build/eco2/` |
+| `make eco-synth` | synthesis of the patched copy, the reference of the ECO's sign-off `equiv` |
+| `make eco-project-checks` | the project's checks on the ECO layout, with their tables in `runs/eco2/`, the spare check in ECO mode and the deciding-cycle check among them |
+| `make eco-views` | the hand-off views of the ECO layout in `build/eco2/views/`, checked as the base's are |
+| `make eco-pictures` | `doc/layout_eco2.png`, with the used spares drawn apart |
 | `make views-faults` | the views check seen failing on standalone constraints with one port delay moved |
 | `make pictures` | `doc/layout.png` and `doc/layout_clock.png` from the final layout |
 | `sim/regress.sh` | every bench run in both simulators at 3, 8 and 10 columns |
