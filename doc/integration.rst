@@ -251,6 +251,14 @@ delays. At zero slew on the clock port they are, in the views run:
 The upper end of each range is the largest insertion at that corner. The
 chip's clock tree must balance its own sinks against these figures.
 
+These are the views of release 1.3's layout (run r10, and r12 again). The views
+of the release 1.4 ECO layout (``make eco-views`` in run r12) give 2 to 10 ps
+more: ``clk`` 295 to 411, 210 to 298 and 160 to 234 ps and ``pclk`` 202 to
+218, 142 to 153 and 108 to 116 ps at SS, TT and FF. Sign-off read the same
+clock arrivals on both layouts, and the cause of the difference in the models
+was not found, so the release 1.3 figures above are the better estimate of
+the clock's arrival in either layout.
+
 Clock tree
 ----------
 
@@ -675,7 +683,8 @@ check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
 Each check was seen to fail on a damaged copy of its view. In the views run of
 release run r10 every check passed, and the port check compared 1,992 finite
 port slacks in both modes at every corner, with a largest difference of
-0.0010 ps.
+0.0010 ps. In release run r12 the views of the ECO layout passed every check
+as well, with a largest difference of 0.0020 ps over the same 1,992 slacks.
 
 Each timing model comes from a session with only its own corner's cell
 libraries and parasitics loaded. It is written from the ``func`` constraints

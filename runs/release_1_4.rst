@@ -12,8 +12,69 @@ and model changes are patches in ``eco/`` that ``make eco-source`` applies to
 a copy in ``build/eco2/src``, whose model then writes the copy's test cases
 again.
 
-The release run, on a clean checkout of the release commit, has not run at
-the release commit itself. It is recorded here in the commit after it.
+Release 1.4 is commit ``2a307d9``. Run r12, on a clean checkout of it with
+eight threads, ran ``make final`` (6 minutes 28 seconds), then ``make signoff
+SIGNOFF_FLAGS=--release`` (1 hour 49 minutes 10 seconds), which built the ECO
+layout and the patched copy's synthesis, ran both sign-off configurations
+one after the other and then the project's checks on both layouts, and ended
+with exit status 0, then ``make eco-views`` (7 minutes 17 seconds) and
+``make views`` (7 minutes 1 second). The verdicts were SIGNOFF PASS under the
+release bars for both configurations:
+
+- ``signoff/oatmeal_vqa.toml`` on release 1.3's layout: 29 passed, five with
+  nothing to judge (frozen, antenna, rebuilt, levels, faults), record 21 of
+  21 against r9's figures;
+- ``signoff/oatmeal_vqa_eco2.toml`` on the ECO layout: 30 passed, ``frozen``
+  16 of 16 among them, four with nothing to judge (antenna, rebuilt, levels,
+  faults), record 21 of 21 against r11's figures.
+
+Every project check on both layouts passed, the spare check in both modes
+among them, and every table that they wrote in ``runs/`` equals the committed
+one byte for byte (the checkout stayed clean). ``make final`` rebuilt release
+1.3's layout byte for byte (``5_5_threshold.odb`` ``930a31bb...``,
+``6_final.def`` ``52890724...``, ``6_final.v`` ``42992771...``), and ``make eco``
+built r11's ECO layout byte for byte (SHA-256):
+
+- ``build/eco2/6_final.def``:
+  ``4989aacfd47af4b8c05c00e4c541cbfcb2b07471b55a39454a135c2290aa6740``
+- ``build/eco2/6_final.v``:
+  ``9448ebcc6164359902747751120b0b6bb721e3dc20ea5ab2b4155cef26ea213c``
+
+``make eco-views`` built every hand-off view of the ECO layout and passed
+every check (``views check: every view passed``): 1,992 finite port slacks
+compared with the project's constraints in both modes at every corner,
+largest difference 0.0020 ps. ``make views`` passed on release 1.3's layout as
+in r10. The ECO views' timing models give clock tree path delays 2.3 to 9.6 ps
+above the base views' at every corner and for both clocks (largest ``clk``
+insertion 411.0, 298.3 and 234.4 ps at SS, TT and FF, against 401.8, 288.7
+and 224.7), although sign-off read the same clock arrivals on both layouts
+(mean ``clk`` arrival 333.8 ps and ``pclk`` 229.5 ps at SS) and the flow's
+timer gives the same arrivals on both databases with the views' own
+constraints. The cause was not found (What failed or went unchecked).
+
+Lines from the sign-off report of r12, the ECO configuration::
+
+    PASS  frozen       16 of 16 items passed, 357 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  slack        36 of 36 items passed, 762 s
+    PASS  clocks       16 of 16 items passed, 1633 s
+    PASS  equiv        6 of 6 items passed, 1370 s
+    PASS  rtl          7 of 7 items passed, 2029 s
+    PASS  drc          3 of 3 items passed, 2576 s
+    PASS  mutants      2 of 2 items passed, 2723 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS oatmeal_vqa_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A CI dry run of ``.ci/run`` from a fresh clone of ``2a307d9`` with an empty
+home folder passed the free-space check and 21 of 21 steps in 34 minutes 19
+seconds with four threads, beside r12. The seven ECO steps took 5 minutes 33
+seconds of it (the patched copy 59 s, the deciding-cycle check 65 s, the ECO
+stage 62 s, its route gate 26 s, chains and shift 8 s, equivalence 109 s, the
+spare check 4 s). The longest steps are sign-off's function checks (9 minutes
+52 seconds), the flow (7 minutes 51 seconds) and the early sign-off (5
+minutes).
+
 
 Run r11 ran ``signoff run signoff/oatmeal_vqa_eco2.toml --record`` on the ECO
 layout of commit ``738c9ea`` (the layout that ``make eco`` builds at every
@@ -250,6 +311,33 @@ On the released layout (``make eco``, flow timing on extracted wires in
 change is +16.9 ps (the scan hop to ``product_q[14]``). Sign-off timing is
 under Checks.
 
+ECO machinery
+-------------
+
+Release 1.2's ECO machinery (commit ``21f81ea``) was the start.
+``eco/source.mk`` is reused as it was, with ``ECO = eco2``. ``eco/layout.mk``
+and ``eco/checks.mk`` keep its targets (``eco-synth``, ``eco``, ``eco-views``,
+``eco-pictures``, ``eco-project-checks`` and its checks) and its content
+stamps, now under the build folder's stage lock. What changed:
+
+- The stage adds no cell and repairs nothing. Release 1.2's edit, repair and
+  final scripts gave way to ``flow/eco2_edit.tcl`` (connections by table,
+  taps checked by driver, protection lifted and set again),
+  ``flow/eco2_route.tcl`` (every other net held as special wiring, the
+  changed nets routed on M2 to M5), ``flow/eco2_splice.py`` and
+  ``flow/eco2_final.tcl``. The stage starts from the final database, fill
+  included, where release 1.2 started from the routed one before fill.
+- The ``frozen`` table keeps ``base_layers`` and ``clock_tree`` and the
+  layers from V5 up, where release 1.2 kept V7 to M9 and allowed new cells,
+  and the goals hold cells added, removed and moved at 0.
+- The spare check has an ECO mode that takes the used list, and
+  ``scripts/same_chains.sh`` holds the chains to release 1.3's, because a
+  spare flip-flop is already on its chain and no chain grows.
+- The equivalence hook renames the used flip-flop to its RTL register's name
+  in the proved copy, and the fault check accepts an unproved end.
+- The deciding-cycle check is new. The ECO's early sign-off is left out of
+  CI, for the reason given in ``scripts/ci.sh``.
+
 Checks
 ------
 
@@ -322,8 +410,9 @@ checks above.
      - SIGNOFF PASS under the release bars
      - SIGNOFF PASS under the release bars for both configurations; every
        project check on both layouts; ECO views built and checked
-     - r11: 28 passed, ``frozen`` failed on the moved sink, then passed with
-       its ``except`` entry (r11f); release run below
+     - r12: SIGNOFF PASS under the release bars for both configurations (29
+       and 30 passed, record 21 of 21 each); every project check on both
+       layouts; ECO views built and checked
    * - frozen
      - none
      - passed with ``base_layers`` and ``placement`` kept; 0 cells added,
@@ -371,15 +460,25 @@ checks above.
      - 14 steps, about 28 min
      - the ECO steps in, its early sign-off left out with the reason; about
        30 min
-     - 21 steps; a dry run of ``7c6abb6`` passed 21 of 21 in 36 minutes 21
-       seconds with four threads beside r11
+     - 21 steps; dry runs passed 21 of 21 in 36 minutes 21 seconds
+       (``7c6abb6``, beside r11) and 34 minutes 19 seconds (``2a307d9``,
+       beside r12), each with four threads beside a sign-off run
 
 What failed or went unchecked
 -----------------------------
 
 - ``frozen`` failed in r11 on the clock sink that the change moves, as the
   plan expected. The entry under ``except`` was added after that run showed
-  it, and the check then passed alone (r11f) and in the release run.
+  it, and the check then passed alone (r11f) and in the release run r12.
+- The ECO views' timing models give clock tree path delays 2.3 to 9.6 ps
+  above the base views', for both clocks at every corner, where sign-off
+  and the flow's timer read the same clock arrivals on both layouts. The
+  cause was not found. The models' port slacks match the project's
+  constraints within 0.002 ps, and the chip's own timing of the macro would
+  read the clock later than it arrives by up to that amount.
+- CI was timed only beside a sign-off run, with four threads (34 to 36
+  minutes). No dry run with eight threads on an idle machine was made for
+  this release; release 1.3's took 20 to 22 minutes.
 - The equivalence fault check of the ECO accepts an INCONCLUSIVE end. No used
   spare's fault was seen to end NOT-EQUIVALENT, because each shows only after
   an APB access or a whole window. The good netlist ends EQUIVALENT, and

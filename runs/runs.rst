@@ -529,6 +529,20 @@ given.
      - 75,938 cells with 966 spares, 12 in use, 12,467 um2; ``frozen``
        failed on the moved clock sink, then 16 of 16 with its entry; logic
        and clock 16.483 mW, register skew 26.4 ps
+   * - r12
+     - release 1.4, clean checkout of ``2a307d9``: ``make final`` (release
+       1.3's layout byte for byte), ``make eco`` (r11's layout byte for
+       byte), sign-off of both configurations under the release bars, every
+       project check on both layouts, and the views of both
+       (``release_1_4.rst``)
+     - final
+     - +7.4 (sign-off, ECO)
+     - 0
+     - +12.4 (sign-off, FF)
+     - not read
+     - 0 (sign-off routing and DRC)
+     - 75,938 cells with 966 spares, 12 in use, 12,467 um2; SIGNOFF PASS
+       for both configurations
 
 Runs t7 to t14 began from r7's placement, which the flow rebuilds unchanged
 up to the clock tree. Before them, trees were built on the same placement and

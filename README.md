@@ -22,14 +22,21 @@ cell of release 1.3, fill included, keeps its master and place. `rtl/` and
 `tb/` stay release 1.3's, which equal the lock; the RTL, bench and model
 changes are patches in `eco/`, applied by `make eco-source` to a copy.
 
-The release run (`make
-final`, `make eco`, `make signoff SIGNOFF_FLAGS=--release` for both
-configurations with every project check, and the views of the ECO layout, on
-a clean checkout of the release commit) is recorded in the commit after it.
+Release 1.4 is commit `2a307d9`. On a clean checkout of it with eight
+threads, run r12 ran `make final` (6 min 28 s), which rebuilt release 1.3's
+layout byte for byte, then `make signoff SIGNOFF_FLAGS=--release` (1 h 49
+min): **SIGNOFF PASS** under the release bars for both configurations,
+`signoff/oatmeal_vqa.toml` on release 1.3's layout (29 passed, record 21 of
+21) and `signoff/oatmeal_vqa_eco2.toml` on the ECO layout (30 passed, `frozen`
+among them, record 21 of 21), and every project check on both layouts
+passed, with every table in `runs/` written again byte for byte. `make eco`
+rebuilt r11's ECO layout byte for byte, and `make eco-views` and `make views`
+built and checked every hand-off view of both layouts. The commits after
+`2a307d9` change only documents and records.
 
 The ECO figures below come from run r11, `signoff run
 signoff/oatmeal_vqa_eco2.toml --record` on the layout that `make eco` builds
-(commit `738c9ea` and every commit since, byte for byte): 28 checks passed and
+(commit `738c9ea` and every commit since, byte for byte, r12 among them): 28 checks passed and
 `frozen` failed on the one clock sink that the change moves, which the
 configuration then lists under `except` with its reason (a run of `frozen`
 alone then passed 16 of 16). Every project check on the ECO layout passed on
@@ -41,17 +48,17 @@ the same layout. The record is `runs/release_1_4.rst`.
 | 1.1 | `37cd430` | SIGNOFF PASS, release bars | +7.9 / +12.2 | 67.1 / 16.99 | 74,756 | `runs/release_1_1.rst` |
 | 1.2 | `21f81ea` | SIGNOFF PASS, release bars, both configurations | +7.9 / +12.9 | 67.1 / 16.99 | 74,842 | `runs/release_1_2.rst` |
 | 1.3 | `db31390` | SIGNOFF PASS, release bars | +7.5 / +12.4 | 66.5 / 16.48 | 75,938 with 966 spares | `runs/release_1_3.rst` |
-| 1.4 | this release | r11: 28 passed, `frozen` passed alone with its `except` entry; release run pending | +7.4 / +12.4 | 66.6 / 16.48 | 75,938, 12 spares in use | `runs/release_1_4.rst` |
+| 1.4 | `2a307d9` | SIGNOFF PASS, release bars, both configurations | +7.4 / +12.4 | 66.6 / 16.48 | 75,938, 12 spares in use | `runs/release_1_4.rst` |
 
 Every release stays buildable from its commit: check it out and run `make
 final` (release 1.2 also needs `make eco-source eco-synth eco`, and release
 1.4 `make eco`, with `make eco-source eco-synth` for its sign-off).
 
-Targets of release 1.4, from run r11 unless a source says otherwise:
+Targets of release 1.4, from runs r11 and r12:
 
 | Figure | Release 1.3 (r9, r10) | Target | Release 1.4 | Source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars for both configurations; every project check on both layouts; ECO views built and checked | r11: 28 passed, `frozen` failed on the moved sink and then passed alone (16 of 16) with its `except` entry; every project check on the ECO layout; release run pending | r11, r11f |
+| sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars for both configurations; every project check on both layouts; ECO views built and checked | SIGNOFF PASS under the release bars for both configurations (29 and 30 passed, record 21 of 21 each); every project check on both layouts; ECO views built and checked | r12 |
 | frozen | none | passed, `base_layers` and `placement` kept: 0 cells added, removed, moved or resized; nets rerouted reported, the change's own apart | passed with `spare12_flop_0` under `except` (r11f); 0 added, removed, resized, moved; 29 nets rerouted, all the change's own (11 new, 9 routed again after losing a pin, 9 given a branch) | sign-off `frozen` |
 | layers changed | none | listed; aim none above M5; V7 to M9 unchanged | M1, V1, M2, V2, M3, V3, M4, V4, M5; V5 to M9 unchanged | sign-off `frozen`, `runs/release_1_4.rst` |
 | spares used | none | listed by instance, kind, place and function; spares left by kind per unit | 12 (1 flip-flop, 4 INVx2, 2 NAND2, NOR2, AND2, OR2, OA21, AO22), each listed; 862 left | `runs/release_1_4.rst`, `runs/eco2/spares_left.csv` |
@@ -61,7 +68,7 @@ Targets of release 1.4, from run r11 unless a source says otherwise:
 | cycles per patch | 5,177; zero-weight run 5,450 | 5,177; 5,450 with the bit clear; the model's count with it set | 5,177; 5,450; 5,299 with the bit set, each window held to the model's time | sign-off `goals`, bench |
 | SLVT share; `clk` buffers; IR drop | 3.9%; 781; 1.14% | unchanged | 3.9%; 781; VDD 1.14%, VSS 1.06% | SLVT check, `runs/eco2/clock_tree.csv`, sign-off `ir` |
 | coverage; mutants | 99.25% / 98.43%; 27 of 30, 18 of 20 | the bars, on the patched copy; survivors answered | 99.25% / 98.43%; 27 of 30, 18 of 20, the same five survivors, answered in `runs/mutants.rst` | sign-off |
-| CI | 14 steps, about 28 min | the ECO steps in, its early sign-off left out with the reason; about 30 min | 21 steps; 21 of 21 in 36 min 21 s on `7c6abb6` with four threads beside r11 | `.ci/run` |
+| CI | 14 steps, about 28 min | the ECO steps in, its early sign-off left out with the reason; about 30 min | 21 steps; 21 of 21 in 34 min 19 s on `2a307d9` with four threads beside r12 (36 min 21 s on `7c6abb6` beside r11); the ECO steps take 5.5 min, the early sign-off is out | `.ci/run` |
 
 The specification's targets, measured on release 1.3 in run r9. On the
 release 1.4 ECO layout (r11) every row holds with the same figures, except
@@ -90,20 +97,25 @@ and a drain stage spread of 29.1 ps:
 
 ## Closed and open
 
-Closed on the release 1.4 ECO layout (r11, with `frozen` in r11f): every
-sign-off check of `signoff/oatmeal_vqa_eco2.toml`, among them the bench with
-WEIGHTED_ONLY in five runs, coverage, mutants and gate simulation on the
-patched copy, `equiv` against the patched copy's synthesis and `rtl` against
-the patched sources, timing, clocks, power, IR drop, DRC and LVS, `frozen`
-(ports, pins, outline, placement, base layers, clock tree with its one
-entry, V5 to M9) and the goals; and every project check on the ECO layout:
-spare check in ECO mode with its planted faults, route gate, chains
-unchanged and shifted, four-state reset, equivalence with the patched RTL,
-the deciding-cycle check and its planted bypass, drain stage balance, clone
-record, clock reports, SLVT share and power groups. Open: the release run
-and the ECO views (`make eco-views`) on a clean checkout of the release
-commit; the ECO's equivalence fault check accepts an INCONCLUSIVE end
-(`runs/release_1_4.rst`, What failed or went unchecked).
+Closed on the release 1.4 ECO layout (r11, and r12 under the release bars):
+every sign-off check of `signoff/oatmeal_vqa_eco2.toml`, among them the
+bench with WEIGHTED_ONLY in five runs, coverage, mutants and gate simulation
+on the patched copy, `equiv` against the patched copy's synthesis and `rtl`
+against the patched sources, timing, clocks, power, IR drop, DRC and LVS,
+`frozen` (ports, pins, outline, placement, base layers, clock tree with its
+one entry, V5 to M9) and the goals; every project check on the ECO layout:
+spare check in ECO mode with its planted faults, route gate, chains unchanged
+and shifted, four-state reset, equivalence with the patched RTL, the
+deciding-cycle check and its planted bypass, drain stage balance, clone
+record, clock reports, SLVT share and power groups; and the ECO views.
+Open for release 1.4 (`runs/release_1_4.rst`, What failed or went
+unchecked): the ECO's equivalence fault check accepts an INCONCLUSIVE end;
+the ECO views' timing models give clock tree path delays 2 to 10 ps above
+the base views' although sign-off reads the same clock arrivals on both
+layouts, a difference whose cause was not found; the ports show the
+deciding cycle only to within a cycle, which the RTL-only deciding-cycle
+check closes; CI was timed only beside a sign-off run (34 to 36 min with four
+threads).
 
 Closed on the release 1.3 layout (r9, and r10 under the release bars):
 function (bench with the zero-weight runs, coverage, mutants, gate
