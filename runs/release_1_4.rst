@@ -73,7 +73,8 @@ seconds of it (the patched copy 59 s, the deciding-cycle check 65 s, the ECO
 stage 62 s, its route gate 26 s, chains and shift 8 s, equivalence 109 s, the
 spare check 4 s). The longest steps are sign-off's function checks (9 minutes
 52 seconds), the flow (7 minutes 51 seconds) and the early sign-off (5
-minutes).
+minutes). A dry run of ``fd4b564``, whose code is ``2a307d9``'s, with eight
+threads on an idle machine passed 21 of 21 in 21 minutes 24 seconds.
 
 
 Run r11 ran ``signoff run signoff/oatmeal_vqa_eco2.toml --record`` on the ECO
@@ -462,7 +463,8 @@ checks above.
        30 min
      - 21 steps; dry runs passed 21 of 21 in 36 minutes 21 seconds
        (``7c6abb6``, beside r11) and 34 minutes 19 seconds (``2a307d9``,
-       beside r12), each with four threads beside a sign-off run
+       beside r12) with four threads beside a sign-off run, and 21 minutes
+       24 seconds (``fd4b564``) with eight threads on an idle machine
 
 What failed or went unchecked
 -----------------------------
@@ -476,9 +478,6 @@ What failed or went unchecked
   cause was not found. The models' port slacks match the project's
   constraints within 0.002 ps, and the chip's own timing of the macro would
   read the clock later than it arrives by up to that amount.
-- CI was timed only beside a sign-off run, with four threads (34 to 36
-  minutes). No dry run with eight threads on an idle machine was made for
-  this release; release 1.3's took 20 to 22 minutes.
 - The equivalence fault check of the ECO accepts an INCONCLUSIVE end. No used
   spare's fault was seen to end NOT-EQUIVALENT, because each shows only after
   an APB access or a whole window. The good netlist ends EQUIVALENT, and

@@ -68,7 +68,7 @@ Targets of release 1.4, from runs r11 and r12:
 | cycles per patch | 5,177; zero-weight run 5,450 | 5,177; 5,450 with the bit clear; the model's count with it set | 5,177; 5,450; 5,299 with the bit set, each window held to the model's time | sign-off `goals`, bench |
 | SLVT share; `clk` buffers; IR drop | 3.9%; 781; 1.14% | unchanged | 3.9%; 781; VDD 1.14%, VSS 1.06% | SLVT check, `runs/eco2/clock_tree.csv`, sign-off `ir` |
 | coverage; mutants | 99.25% / 98.43%; 27 of 30, 18 of 20 | the bars, on the patched copy; survivors answered | 99.25% / 98.43%; 27 of 30, 18 of 20, the same five survivors, answered in `runs/mutants.rst` | sign-off |
-| CI | 14 steps, about 28 min | the ECO steps in, its early sign-off left out with the reason; about 30 min | 21 steps; 21 of 21 in 34 min 19 s on `2a307d9` with four threads beside r12 (36 min 21 s on `7c6abb6` beside r11); the ECO steps take 5.5 min, the early sign-off is out | `.ci/run` |
+| CI | 14 steps, about 28 min | the ECO steps in, its early sign-off left out with the reason; about 30 min | 21 steps; 21 of 21 in 21 min 24 s on `fd4b564` with eight threads, and in 34 to 36 min with four threads beside r11 and r12; the ECO steps take 4 to 5.5 min, the early sign-off is out | `.ci/run` |
 
 The specification's targets, measured on release 1.3 in run r9. On the
 release 1.4 ECO layout (r11) every row holds with the same figures, except
@@ -114,8 +114,7 @@ the ECO views' timing models give clock tree path delays 2 to 10 ps above
 the base views' although sign-off reads the same clock arrivals on both
 layouts, a difference whose cause was not found; the ports show the
 deciding cycle only to within a cycle, which the RTL-only deciding-cycle
-check closes; CI was timed only beside a sign-off run (34 to 36 min with four
-threads).
+check closes.
 
 Closed on the release 1.3 layout (r9, and r10 under the release bars):
 function (bench with the zero-weight runs, coverage, mutants, gate
