@@ -21,7 +21,7 @@ def simulate(phases):
     """score every phase's stream with that phase's network; ring and window state carry over"""
     pool = Pool()
     summaries = []
-    for memory, config, beats in phases:
+    for memory, config, beats, weighted_only in phases:
         network = Network(memory, config[2:], config[0] & 0xF)
         parsed = parse(beats)
         if parsed.pending:
@@ -29,7 +29,7 @@ def simulate(phases):
         before = len(pool.scores)
         for header, patch in parsed.packets:
             score, weight = network.score(patch)
-            pool.add(header, score, weight, config[1] & 0xFF)
+            pool.add(header, score, weight, config[1] & 0xFF, weighted_only)
         summaries.append(PhaseSummary(len(parsed.packets), parsed.drops,
                                       len(pool.scores) - before))
     return pool, summaries
@@ -41,10 +41,12 @@ def lines(values, digits):
 
 def render(phases, pool, summaries):
     files = {"phases.hex": lines([len(phases)], COUNT_DIGITS)}
-    for number, ((memory, config, beats), summary) in enumerate(zip(phases, summaries)):
+    for number, (phase, summary) in enumerate(zip(phases, summaries)):
+        memory, config, beats, weighted_only = phase
         prefix = "phase%d_" % number
         files[prefix + "weights.hex"] = lines(memory, 16)
         files[prefix + "config.hex"] = lines(config, 8)
+        files[prefix + "control.hex"] = lines([weighted_only], COUNT_DIGITS)
         files[prefix + "stream.hex"] = "".join("%d%032x\n" % beat for beat in beats)
         files[prefix + "beats.hex"] = lines([len(beats)], COUNT_DIGITS)
         files[prefix + "packets.hex"] = lines([summary.packets], COUNT_DIGITS)
@@ -52,6 +54,7 @@ def render(phases, pool, summaries):
         files[prefix + "score_count.hex"] = lines([summary.scores], COUNT_DIGITS)
     files["scores.hex"] = lines(pool.scores, 16)
     files["scores_count.hex"] = lines([len(pool.scores)], COUNT_DIGITS)
+    files["window_cycles.hex"] = lines(pool.delays, COUNT_DIGITS)
     files["results.hex"] = lines(pool.results, 16)
     files["results_count.hex"] = lines([len(pool.results)], COUNT_DIGITS)
     return files
@@ -90,6 +93,9 @@ def read_phases(directory):
         prefix = os.path.join(directory, "phase%d_" % number)
         memory = read_words(prefix + "weights.hex", 16, WEIGHT_WORDS)
         config = read_words(prefix + "config.hex", 8, CONFIG_LINES)
+        weighted_only = read_words(prefix + "control.hex", COUNT_DIGITS, 1)[0]
+        if weighted_only > 1:
+            raise ValueError("%scontrol.hex: WEIGHTED_ONLY must be 0 or 1" % prefix)
         length = read_words(prefix + "beats.hex", COUNT_DIGITS, 1)[0]
         stream = read_words(prefix + "stream.hex", 33, length)
         beats = []
@@ -97,7 +103,7 @@ def read_phases(directory):
             if word >> 128 > 1:
                 raise ValueError("%sstream.hex: tlast digit must be 0 or 1" % prefix)
             beats.append((word >> 128, word & ((1 << 128) - 1)))
-        phases.append((memory, config, beats))
+        phases.append((memory, config, beats, weighted_only))
     return phases
 
 

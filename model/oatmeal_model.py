@@ -47,6 +47,9 @@ comments, for ``$readmemh``.
    * - ``phase<p>_config.hex``
      - 34
      - LAYERS, WINDOW, then word j of descriptor n at line 2 + 4n + j (8 digits)
+   * - ``phase<p>_control.hex``
+     - 1
+     - CONTROL.WEIGHTED_ONLY (0 or 1) while the phase streams
    * - ``phase<p>_stream.hex``
      - beats
      - one stream beat: tlast (1 digit), then ``patch_tdata[127:0]`` (32 digits)
@@ -68,6 +71,10 @@ comments, for ``$readmemh``.
    * - ``scores_count.hex``
      - 1
      - number of score words
+   * - ``window_cycles.hex``
+     - scores
+     - for each score word, the cycles by which its second walk delays it and
+       the next patch start against release 1.1 (0 without one)
    * - ``results.hex``
      - results
      - every result ring entry in write order (16 digits), for debugging
@@ -125,6 +132,16 @@ Counts have 8 digits. Unused descriptors and unused weight words are 0.
      - 124 zero-weight results of that network, then the reference network with
        the saliency weight's scale at 0 on six patches in frames of one, WINDOW
        255, so every window walks a nearly full ring
+   * - ``zero_mean_only``, ``zero_wrap_only``, ``zero_reference_only``
+     - the stimulus of the scenario without the suffix, with
+       CONTROL.WEIGHTED_ONLY set in every phase
+   * - ``weighted_switch``
+     - the network of ``zero_mean`` in six phases whose WEIGHTED_ONLY and
+       WINDOW change from phase to phase, with zero-weight and weighted
+       windows in each, so the bit changes between windows while RUN is set
+   * - ``zero_sweep``, ``zero_sweep_only``
+     - 200 frames of one zero-weight patch each, every one with its own mean,
+       WINDOW 1, with WEIGHTED_ONLY clear and set
 """
 
 
@@ -134,7 +151,8 @@ def generate(directory, names=None, quiet=False):
         if names and name not in names:
             continue
         phases = build()
-        stimulus = [(phase.memory(), phase.config(), phase.beats) for phase in phases]
+        stimulus = [(phase.memory(), phase.config(), phase.beats, phase.weighted_only)
+                    for phase in phases]
         pool, summaries = casefiles.simulate(stimulus)
         casefiles.write(os.path.join(directory, name), casefiles.render(stimulus, pool, summaries))
         if not quiet:
@@ -149,7 +167,7 @@ def generate(directory, names=None, quiet=False):
 
 def trace(directory, phase_number, packet_number):
     phases = casefiles.read_phases(directory)
-    memory, config, beats = phases[phase_number]
+    memory, config, beats, _ = phases[phase_number]
     network = Network(memory, config[2:], config[0] & 0xF)
     header, patch = parse(beats).packets[packet_number]
     print("frame %08x index %d last %d" % (header.frame, header.index, header.last))

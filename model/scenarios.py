@@ -19,6 +19,7 @@ class Phase:
     layers: list
     window: int
     beats: list
+    weighted_only: int = 0
 
     def memory(self):
         return memory_image(self.layers)
@@ -503,6 +504,62 @@ def zero_reference():
             Phase(layers, 255, frames_of(9000 + len(fill), [[patch] for patch in patch_list]))]
 
 
+def weighted_only(build):
+    """the same stimulus with CONTROL.WEIGHTED_ONLY set in every phase"""
+    phases = build()
+    for phase in phases:
+        phase.weighted_only = 1
+    return phases
+
+
+def zero_mean_only():
+    return weighted_only(zero_mean)
+
+
+def zero_wrap_only():
+    return weighted_only(zero_wrap)
+
+
+def zero_reference_only():
+    return weighted_only(zero_reference)
+
+
+def weighted_switch():
+    """one network throughout, so WINDOW and CONTROL change between windows with RUN set"""
+    source = Source(reference.SEED * 1000 + 13)
+    layers = mean_network(120, 160)
+    plan = [
+        (0, 2, [unweighted(100, 200), [(10, 1)], unweighted(-50), unweighted(7, 8)]),
+        (1, 2, [unweighted(300), unweighted(-4, 5), [(20, 3), (30, 0)], unweighted(9)]),
+        (0, 1, [unweighted(-77), unweighted(11, 12), [(-6, 4)], unweighted(31, -2)]),
+        (1, 1, [unweighted(-1000, 997), [(500, 0), (-90, 1)], unweighted(64), unweighted(-3)]),
+        (1, 1, [unweighted(2, 3), unweighted(-5)]),
+        (0, 1, [unweighted(2, 3), unweighted(-5)]),
+    ]
+    phases = []
+    frame = 0x7FFFFFF0
+    for bit, window, groups in plan:
+        phases.append(Phase(layers, window, mean_frames(source, layers, frame, groups), bit))
+        frame += len(groups)
+    return phases
+
+
+# frames of one zero-weight patch with distinct means, for CONTROL writes swept across the
+# cycle that reads WEIGHTED_ONLY
+SWEEP_FRAMES = 200
+
+
+def zero_sweep():
+    source = Source(reference.SEED * 1000 + 14)
+    layers = mean_network(700, 720)
+    groups = [unweighted(37 * number - 2000 + (number % 3)) for number in range(SWEEP_FRAMES)]
+    return [Phase(layers, 1, mean_frames(source, layers, 20000, groups))]
+
+
+def zero_sweep_only():
+    return weighted_only(zero_sweep)
+
+
 SCENARIOS = {
     "workload": workload,
     "stalls": stalls,
@@ -516,4 +573,10 @@ SCENARIOS = {
     "zero_mean": zero_mean,
     "zero_wrap": zero_wrap,
     "zero_reference": zero_reference,
+    "zero_mean_only": zero_mean_only,
+    "zero_wrap_only": zero_wrap_only,
+    "zero_reference_only": zero_reference_only,
+    "weighted_switch": weighted_switch,
+    "zero_sweep": zero_sweep,
+    "zero_sweep_only": zero_sweep_only,
 }

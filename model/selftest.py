@@ -205,10 +205,10 @@ def stream_parser():
     assert parsed.drops == 1 and parsed.pending == 65
 
 
-def pool_with(entries, window):
+def pool_with(entries, window, weighted_only=0):
     pool = Pool()
     for frame, index, last, score, weight in entries:
-        pool.add(Header(frame, index, last), score, weight, window)
+        pool.add(Header(frame, index, last), score, weight, window, weighted_only)
     return pool
 
 
@@ -313,10 +313,63 @@ def zero_weight_means():
                 assert word["score"] == (reference_word["score"] if word["frames"] else 0), word
 
 
+@check
+def weighted_only_words():
+    # a zero-weight window keeps FRAMES and CUT, scores 0 and takes no second walk
+    entries = [(3, 0, 1, 40, 2), (4, 0, 0, 256, 0), (4, 1, 1, 768, 0)]
+    pool = pool_with(entries, 1, 1)
+    assert unpack_score(pool.scores[1]) == {"frame": 4, "score": 0, "frames": 1, "cut": 0, "zero": 1}
+    assert pool.delays == [0, 0], pool.delays
+    # without the bit the walk checks both entries of frame 4 and stops at frame 3's
+    pool = pool_with(entries, 1)
+    assert unpack_score(pool.scores[1])["score"] == 512 and pool.delays == [0, 26], pool.delays
+    pool = pool_with(entries[1:], 1)
+    assert pool.delays == [25], pool.delays
+
+    # weighted windows and windows that keep nothing are the same either way
+    word = unpack_score(pool_with([(8, 0, 0, 1000, 0), (8, 1, 1, -1000, 2)], 1, 1).scores[0])
+    assert word == {"frame": 8, "score": -1000, "frames": 1, "cut": 0, "zero": 0}, word
+    whole = [(4, index, int(index == 127), -index - 1, 0) for index in range(128)]
+    for bit in (0, 1):
+        pool = pool_with([(3, 0, 1, 500, 0)] + whole, 255, bit)
+        word = unpack_score(pool.scores[-1])
+        assert word == {"frame": 4, "score": 0, "frames": 0, "cut": 1, "zero": 1}, word
+        assert pool.delays[-1] == 0
+
+    # cut windows keep their FRAMES and CUT; a full ring walk adds 23 + 128 cycles
+    entries = [(frame, 0, 1, frame + 1, 0) for frame in range(130)]
+    word = unpack_score(pool_with(entries, 255, 1).scores[-1])
+    assert word == {"frame": 129, "score": 0, "frames": 127, "cut": 1, "zero": 1}, word
+    pool = pool_with(entries, 255)
+    assert unpack_score(pool.scores[-1])["score"] == 67 and pool.delays[-1] == 151, pool.delays[-1]
+
+    # against the plain rule: the bit zeroes SCORE of exactly the zero-weight windows that
+    # keep results, and removes their delay
+    source = Source(6)
+    for _ in range(20):
+        window = source.between(1, 40)
+        entries = []
+        frame = source.below(1 << 32)
+        while len(entries) < 200:
+            size = source.between(1, 6)
+            for index in range(size):
+                weight = 0 if source.below(3) else source.between(0, 255)
+                entries.append((frame, index, int(index == size - 1),
+                                source.between(-32768, 32767), weight))
+            frame = (frame + 1) & 0xFFFFFFFF
+        plain = pool_with(entries, window)
+        only = pool_with(entries, window, 1)
+        for word, delay, other in zip(plain.scores, plain.delays, only.scores):
+            second = word >> 57 & 1 and word >> 48 & 0xFF != 0
+            assert other == (word & ~(0xFFFF << 32) if second else word)
+            assert (delay >= 24) == bool(second) and delay <= 151
+        assert not any(only.delays)
+
+
 def outcome(name):
     phases = scenarios.SCENARIOS[name]()
-    pool, summaries = casefiles.simulate([(phase.memory(), phase.config(), phase.beats)
-                                          for phase in phases])
+    pool, summaries = casefiles.simulate([(phase.memory(), phase.config(), phase.beats,
+                                           phase.weighted_only) for phase in phases])
     return phases, pool, summaries, [unpack_score(word) for word in pool.scores]
 
 
@@ -380,6 +433,40 @@ def scenario_coverage():
     last = words[-summaries[-1].scores:]
     assert all(word["zero"] and word["frames"] >= 125 for word in last), last
     assert phases[-1].layers[:-1] == reference.layers()[:-1]
+
+    # the bit-set copies give release 1.1's word and timing for every zero-weight window
+    for name in ("zero_mean", "zero_wrap", "zero_reference", "zero_sweep"):
+        plain = outcome(name)
+        only = outcome(name + "_only")
+        assert all(phase.weighted_only for phase in only[0])
+        assert not any(only[1].delays) and any(plain[1].delays), name
+        changed = 0
+        for word, other in zip(plain[3], only[3]):
+            if word["zero"] and word["frames"]:
+                assert other == dict(word, score=0), (name, word, other)
+                changed += word["score"] != 0
+            else:
+                assert other == word, (name, word, other)
+        assert changed, name
+    delays = outcome("zero_reference")[1].delays
+    assert all(delay >= 23 + 125 for delay in delays[-6:]), delays[-6:]
+
+    phases, pool, summaries, words = outcome("zero_sweep")
+    assert all(word["zero"] and word["frames"] == 1 and word["score"] for word in words)
+    assert len({word["score"] for word in words}) == len(words) == scenarios.SWEEP_FRAMES
+
+    # the bit changes between phases, each with windows that it decides
+    phases, pool, summaries, words = outcome("weighted_switch")
+    bits = [phase.weighted_only for phase in phases]
+    assert all(left != right for left, right in zip(bits[:3], bits[1:4])), bits
+    assert all(phase.layers == phases[0].layers for phase in phases)
+    start = 0
+    for phase, summary in zip(phases, summaries):
+        decided = [word for word in words[start:start + summary.scores]
+                   if word["zero"] and word["frames"]]
+        assert decided and all((word["score"] == 0) == bool(phase.weighted_only) for word in decided)
+        start += summary.scores
+    assert any(not word["zero"] for word in words)
 
     phases, pool, summaries, words = outcome("malformed")
     assert summaries[0].drops == 5 and summaries[0].packets == 8, summaries

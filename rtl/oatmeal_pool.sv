@@ -11,6 +11,7 @@ module oatmeal_pool (
   input  logic        patch_last,
 
   input  logic [7:0]  window,
+  input  logic        weighted_only,
 
   output logic [63:0] score_tdata,
   output logic        score_tvalid,
@@ -372,8 +373,9 @@ module oatmeal_pool (
 
   assign dividing = phase != IDLE && phase != WALK;
 
-  // the second walk starts when the first one kept entries whose weights sum to zero
-  assign restart = phase == MAGNITUDE && zero && !unit_walk && sum_frames != 8'd0;
+  // the second walk starts when the first one kept entries whose weights sum to zero, unless
+  // CONTROL.WEIGHTED_ONLY asks for release 1.1's score, read in this cycle
+  assign restart = phase == MAGNITUDE && zero && !unit_walk && sum_frames != 8'd0 && !weighted_only;
 
   oatmeal_clock_gate u_divide_gate (
     .clk         (clk),

@@ -14,6 +14,7 @@ module oatmeal_regs #(
   output logic          reg_error,
 
   output logic          run,
+  output logic          weighted_only,
   output logic [3:0]    layers,
   output logic [1023:0] descriptors,
   output logic [7:0]    window,
@@ -110,7 +111,7 @@ module oatmeal_regs #(
     end else begin
       case (register_number)
         4'd0: read_value = IDENTITY;
-        4'd1: read_value = {31'd0, run};
+        4'd1: read_value = {30'd0, weighted_only, run};
         4'd2: read_value = status;
         4'd3: read_value = {24'd0, window};
         4'd4: read_value = {28'd0, layers};
@@ -141,6 +142,7 @@ module oatmeal_regs #(
   always_ff @(posedge clk) begin
     if (reset) begin
       run <= 1'b0;
+      weighted_only <= 1'b0;
       window <= 8'd1;
       layers <= 4'd1;
       waddr <= '0;
@@ -150,6 +152,7 @@ module oatmeal_regs #(
       host_write <= commit;
       if (write_control) begin
         run <= reg_wdata[0];
+        weighted_only <= reg_wdata[1];
       end
       if (write_window) begin
         window <= reg_wdata[7:0];

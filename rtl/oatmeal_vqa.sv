@@ -61,6 +61,7 @@ module oatmeal_vqa #(
   logic         drop_pulse;
 
   logic          run;
+  logic          weighted_only;
   logic [3:0]    layers;
   logic [1023:0] descriptors;
   logic          busy;
@@ -390,6 +391,7 @@ module oatmeal_vqa #(
     .patch_index  (patch_index),
     .patch_last   (patch_last),
     .window       (window),
+    .weighted_only (weighted_only),
     .score_tdata  (score_tdata),
     .score_tvalid (score_tvalid),
     .score_tready (score_tready),
@@ -436,6 +438,7 @@ module oatmeal_vqa #(
     .reg_rdata    (reg_rdata),
     .reg_error    (reg_error),
     .run          (run),
+    .weighted_only (weighted_only),
     .layers       (layers),
     .descriptors  (descriptors),
     .window       (window),
