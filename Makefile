@@ -11,13 +11,13 @@ PARAMETERS = $(if $(COLUMNS),COLUMNS=$(COLUMNS))
 export PLATFORM_DIR THREADS
 export RESULTS_DIR = $(BUILD)
 export NETLIST = $(BUILD)/synth/$(DESIGN).v
-export SYNTH_SDC = constraints/$(DESIGN).func.sdc
+export SYNTH_SDC = constraints/$(DESIGN)_1600.func.sdc
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 LIST_ROOT = $(patsubst %/,%,$(dir $(FILE_LIST)))/..
 RTL_FILES = $(addprefix $(LIST_ROOT)/,$(shell sed -e 's/\#.*//' -e 's|//.*||' $(FILE_LIST)))
-SDC_FILES = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+SDC_FILES = constraints/$(DESIGN)_1600.func.sdc constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 COMMON = flow/settings.tcl tools/tools.mk tools/layout_options.tcl
 
 SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) tools/tools.mk

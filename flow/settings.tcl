@@ -3,7 +3,9 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
-set func_sdc constraints/oatmeal_vqa.func.sdc
+# the layout is built for the 1.6 GHz grade; the 1.485 GHz grade reads it with its own constraints
+set func_sdc constraints/oatmeal_vqa_1600.func.sdc
+set base_func_sdc constraints/oatmeal_vqa.func.sdc
 source tools/layout_options.tcl
 set shift_sdc constraints/oatmeal_vqa.shift.sdc
 

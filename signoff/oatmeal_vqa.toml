@@ -85,3 +85,25 @@ reason = "core reset port into its own two-stage reset synchronizer"
 scheme = "reset"
 from = ["apb_reset", "reset_apb"]
 reason = "each domain's reset is synchronized into the other domain to clear the other half of the bridge"
+
+# release 1.4's cycle counts, which the 1.6 GHz grade keeps cycle for cycle: the workload, the zero-weight run with
+# WEIGHTED_ONLY clear, and the same run with it set, where each window's time is the model's, 23 + m cycles shorter
+[[goal]]
+figure = "bench_patch_cycles"
+min = 5177
+max = 5177
+
+[[goal]]
+figure = "bench_zero_weight_patch_cycles"
+min = 5450
+max = 5450
+
+[[goal]]
+figure = "bench_zero_weight_only_patch_cycles"
+min = 5299
+max = 5299
+
+# clock network power on the workload at TT (release 1.1's target at 1.485 GHz)
+[[goal]]
+figure = "clock_power_mw"
+max = 5.6
