@@ -30,7 +30,12 @@ module oatmeal_intake (
   logic         pop;
   logic [1:0]   skid_count;
   logic [1:0]   skid_count_next;
+  logic [1:0]   count_if_push;
+  logic [1:0]   count_if_idle;
+  logic         room_if_push;
+  logic         room_if_idle;
   logic         skid_write_pointer;
+  logic [1:0]   entry_open;
   logic         skid_read_pointer;
   logic [127:0] skid_data [2];
   logic         skid_last [2];
@@ -72,7 +77,7 @@ module oatmeal_intake (
 
     oatmeal_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && skid_write_pointer == entry[0]),
+      .enable      (patch_tvalid & entry_open[entry]),
       .reset       (reset),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
@@ -90,7 +95,12 @@ module oatmeal_intake (
     assign skid_last[entry] = last;
   end
 
-  assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+  // both outcomes of a push are formed from registers, and patch_tvalid only selects one
+  assign count_if_push = skid_count + 2'd1 - 2'(pop);
+  assign count_if_idle = skid_count - 2'(pop);
+  assign room_if_push = count_if_push < 2'd2;
+  assign room_if_idle = count_if_idle < 2'd2;
+  assign skid_count_next = push ? count_if_push : count_if_idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,10 +109,21 @@ module oatmeal_intake (
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
     end else begin
-      ready_q <= skid_count_next < 2'd2;
+      ready_q <= push ? room_if_push : room_if_idle;
       skid_count <= skid_count_next;
       skid_write_pointer <= skid_write_pointer ^ push;
       skid_read_pointer <= skid_read_pointer ^ pop;
+    end
+  end
+
+  // ready_q and the write pointer decoded a cycle ahead, so that patch_tvalid meets an entry's clock gate
+  // through one gate at 1.6 GHz
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_open <= 2'b00;
+    end else begin
+      entry_open[0] <= push ? (room_if_push & skid_write_pointer) : (room_if_idle & ~skid_write_pointer);
+      entry_open[1] <= push ? (room_if_push & ~skid_write_pointer) : (room_if_idle & skid_write_pointer);
     end
   end
 
