@@ -30,6 +30,28 @@ foreach inst [$block getInsts] {
   }
   $gate setLocation $x $y
 }
+
+# a clock gate is clocked well before the registers it drives, so an enable from an input port has the port budget
+# less that lead: at 625 ps the intake's and the pool's gates missed by up to 11 ps at the rvt gate's 60 ps setup.
+# Port-fed gates take the slvt twin, whose setup is about 35 ps
+set port_gates 0
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk pclk rst_n presetn scan_en scan_mode} && ![string match scan_in* [get_full_name $port]]} {
+    dict set data_inputs [get_full_name $port] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICGx[0-9]+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base]} continue
+  foreach start [get_fanin -to [sta::db_to_sta_pin [$inst findITerm ENA]] -flat -startpoints_only] {
+    if {[dict exists $data_inputs [get_full_name $start]]} {
+      replace_cell [sta::db_to_sta_inst $inst] [get_lib_cells */${base}SL]
+      incr port_gates
+      break
+    }
+  }
+}
+puts "clock gates fed from input ports moved to slvt: $port_gates"
 detailed_placement
 
 # the sram clock pins leave their gates while the tree is built, so the tree builder does not give them a macro tree of their own

@@ -83,7 +83,7 @@ set clock_max_slew 75
 set macro_clock_gate ICGx5_ASAP7_75t_R
 
 # repair
-set setup_margin 0
+set setup_margin 15
 set hold_margin 5
 # extraction took up to 14 ps of hold from the sram inputs after global routing, so routing repairs with more
 set route_hold_margin 15

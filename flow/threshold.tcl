@@ -201,7 +201,14 @@ proc db_name {pin} {
 proc side_loads {path} {
   set found {}
   foreach point [get_property $path points] {
-    set net [[sta::sta_to_db_pin [get_property $point pin]] getNet]
+    set pin [get_property $point pin]
+    # a port has no instance pin, so its net comes from the block terminal
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+      set db_pin [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    }
+    if {$db_pin eq "NULL"} continue
+    set net [$db_pin getNet]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
