@@ -148,8 +148,10 @@ proc find_place {tx ty} {
   return $best
 }
 
-# each spare flip-flop takes the clock gate of the nearest gated register, as nearly every register of the design
-# does; spare sinks on the ungated root grew the clk tree by about 250 buffers at the tree stage
+# each grid spare flip-flop takes the clock gate of the nearest gated register, as nearly every register of the
+# design does; spare sinks on the ungated root grew the clk tree by about 250 buffers at the tree stage. The
+# flip-flops of the control clusters go on the ungated clk net instead, because a register that a late change
+# adds to control logic must load in every cycle, as CONTROL.WEIGHTED_ONLY did
 set clk_net [[$block findBTerm clk] getNet]
 set gated_registers {}
 foreach inst [$block getInsts] {
@@ -225,7 +227,11 @@ proc add_cluster {region tx ty} {
         tie_lo { [$inst findITerm L] connect $lo }
         flop {
           [$inst findITerm D] connect $lo
-          [$inst findITerm CLK] connect [nearest_gated_clock $cx $row_y]
+          if {$region eq "grid"} {
+            [$inst findITerm CLK] connect [nearest_gated_clock $cx $row_y]
+          } else {
+            [$inst findITerm CLK] connect $clk_net
+          }
           [$inst findITerm SE] connect $enable_net
         }
         default {

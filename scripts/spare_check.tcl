@@ -451,6 +451,10 @@ dict for {name inst} $spares {
       if {$reason ne ""} {
         finding $name $reason
       }
+      # control clusters keep their flip-flop on an ungated leaf, so that it loads in every cycle
+      if {[dict get $plan $name region] ne "grid" && [llength $gates]} {
+        finding $name "in a [dict get $plan $name region] cluster, but clocked through [join $gates { and }]"
+      }
       set reason [enable_reason [$inst findITerm SE]]
       if {$reason ne ""} {
         finding $name $reason

@@ -86,3 +86,31 @@ edit $removed {
   odb::dbInst_destroy $removed
 }
 write_fault removed
+
+# a control cluster's flip-flop moved under a clock gate
+set plan_file [expr {[info exists ::env(PLAN)] ? $::env(PLAN) : "$::env(RESULTS_DIR)/reports/3_2_spares.csv"}]
+set control_flop ""
+foreach line [lrange [split [read [open $plan_file]] \n] 2 end] {
+  lassign [split $line ,] cluster region name kind
+  if {$kind eq "flop" && $region ne "grid" && $region ne ""} {
+    set control_flop [spare $name]
+    break
+  }
+}
+if {$control_flop eq ""} {
+  error "no control cluster flip-flop in $plan_file"
+}
+set gated_net ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    break
+  }
+}
+set clock_iterm [$control_flop findITerm CLK]
+edit $control_flop {
+  $clock_iterm disconnect
+  $clock_iterm connect $gated_net
+}
+$control_flop setDoNotTouch 1
+write_fault gated
