@@ -4,6 +4,7 @@ if {[info exists ::env(VIEWS)] && $::env(VIEWS) ne ""} {
   set views $::env(VIEWS)
 }
 set corners {SS TT FF}
+set modes [list func_1600 $func_sdc func $base_func_sdc shift $shift_sdc]
 set failures 0
 
 proc verdict {name ok detail} {
@@ -234,9 +235,10 @@ foreach corner $corners {
     "[llength $warnings] warnings, [llength $loaded] loaded drivers unannotated [join [concat [lrange $warnings 0 2] [lrange $loaded 0 4]] {, }]"
 }
 
-# standalone constraints: no sourced file, no environment, every port delay a number
+# standalone constraints: written from the grade's and mode's own constraints for this corner, no sourced file,
+# no environment, every port delay a number
 set delay_form {^set_(input|output)_delay -clock \S+ (-rise |-fall |-add_delay )*-(max|min) -?[0-9]+(\.[0-9]+)? \S.*$}
-foreach mode {func shift} {
+foreach {mode project_sdc} $modes {
   foreach corner $corners {
     set file $views/$design.$mode.$corner.sdc
     if {![file exists $file]} {
@@ -245,7 +247,11 @@ foreach mode {func shift} {
     }
     set wrong {}
     set delays 0
-    foreach line [split [read_text $file] \n] {
+    set lines [split [read_text $file] \n]
+    if {[string first " from $project_sdc for the $corner corner " [lindex $lines 0]] < 0} {
+      lappend wrong "written from another source: '[lindex $lines 0]'"
+    }
+    foreach line $lines {
       if {[regexp {^\s*#} $line]} continue
       if {[regexp {\msource\M|env\(|at_mean_arrival|mean_clock_arrival|-reference_pin|\{\*\}} $line]} {
         lappend wrong "'$line'"
@@ -269,10 +275,10 @@ set scratch [file join [file dirname [file normalize $views]] views_ports]
 file delete -force $scratch
 file mkdir $scratch
 set jobs {}
-foreach mode {func shift} {
+foreach {mode project_sdc} $modes {
   foreach corner $corners {
     if {![file exists $views/$design.$mode.$corner.sdc]} continue
-    foreach {kind sdc} [list project constraints/$design.$mode.sdc standalone $views/$design.$mode.$corner.sdc] {
+    foreach {kind sdc} [list project $project_sdc standalone $views/$design.$mode.$corner.sdc] {
       set name $kind.$mode.$corner
       lappend jobs [list $name $scratch/$name.log \
         [list THREADS=1 CORNER=$corner SDC=$sdc VIEWS=$views STANDALONE= SLACKS=$scratch/$name.txt]]
@@ -323,7 +329,7 @@ proc finite {value} {
 set compared 0
 set worst 0.0
 set worst_at ""
-foreach mode {func shift} {
+foreach {mode project_sdc} $modes {
   foreach corner $corners {
     set standalone_sdc $views/$design.$mode.$corner.sdc
     if {![file exists $standalone_sdc]} {
@@ -331,7 +337,7 @@ foreach mode {func shift} {
       continue
     }
     set problems {}
-    foreach kind {project standalone} sdc [list constraints/$design.$mode.sdc $standalone_sdc] {
+    foreach kind {project standalone} sdc [list $project_sdc $standalone_sdc] {
       set name $kind.$mode.$corner
       if {[dict exists $failed $name]} {
         set last [lindex [regexp -all -line -inline {^views sdc: .*$} [read_text $scratch/$name.log]] end]
@@ -390,7 +396,7 @@ foreach mode {func shift} {
         [dict size $project] $timed $largest $largest_at [join [lrange $wrong 0 4] {, }]]
   }
 }
-puts [format "views check ports: %d finite slacks compared in both modes at every corner, largest difference %.4f ps (%s)" $compared $worst $worst_at]
+puts [format "views check ports: %d finite slacks compared in each grade and mode at every corner, largest difference %.4f ps (%s)" $compared $worst $worst_at]
 
 # liberty: loads, one cell, every signal port with its direction, supply pins, its own corner's clock tree
 set insertion {}

@@ -22,6 +22,8 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 
 # model constraints: the port driver would be counted into every arc of the model, so it is left out
+# one model serves both grades, because the 1.485 GHz constraints differ from these only in the core period,
+# on which no arc of the model depends
 set in [open $func_sdc]
 set lines [split [read $in] \n]
 close $in
@@ -45,13 +47,13 @@ report_parasitic_annotation
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts "views: $corner model and parasitics in $views"
 
-# standalone constraints of both modes
-# each mode is read in a timer session of its own with this corner alone, as sign-off reads it, because this
+# standalone constraints of each grade and mode
+# each is read in a timer session of its own with this corner alone, as sign-off reads it, because this
 # session takes a different reference register from the arrival procedure and would give other numbers
-set threads [expr {max(1, $::env(THREADS) / 2)}]
+set modes [list func_1600 $func_sdc func $base_func_sdc shift $shift_sdc]
+set threads [expr {max(1, $::env(THREADS) / [dict size $modes])}]
 set sessions {}
-foreach mode {func shift} {
-  set sdc [set ${mode}_sdc]
+foreach {mode sdc} $modes {
   set standalone $views/$design.$mode.$corner.sdc
   set log $results/logs/views_sdc.$mode.$corner.log
   file delete $standalone
