@@ -367,3 +367,88 @@ ECO's sign-off configuration.
        hold check of the flip-flop's two scan hops.
      - ``frozen`` and ``slack`` of the ECO configuration; hold of the two
        scan hops in the ECO record
+
+Release 1.5
+===========
+
+Release 1.5 lays the block out again for a second speed grade, with the core
+clock at 1.6 GHz, signs the one layout off at 1.6 GHz and at 1.485 GHz, and
+folds ECO 2 into the RTL. Its plan was reviewed before filing by a reviewer
+who had no part in it. The reviewer was given the requirements, both limits
+files, the specification, the records of releases 1.1, 1.3 and 1.4, the
+stage-slack, cell, clock and power tables, the constraints, the sign-off
+configuration, the Makefile and CI, the flow's threshold, repair, clock tree
+and spare stages, the RTL of the processing element, the requantizer lane and
+the sequencer, ECO 2's patches and design files, the kit's SRAM timing and
+sign-off's help, and worked cases by reading. The fixes are in the plan, the
+sign-off configurations and design files, the make targets and CI, and the
+specification (section Drain path).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The budget of 17.2 mW at 1.485 GHz leaves 0.72 mW over release 1.4.
+       A layout closed at 625 ps spends it before any SLVT: the threshold
+       raises that it gives back (up to 0.45 mW), sizing for a miss of 19 ps
+       (0.2 mW in release 1.3's run t2) and the spare flip-flops on ungated
+       leaves (about 0.16 mW). Filling the SLVT cap would cost about 0.96 mW
+       more. One layout is judged at both grades, so a power miss fails both.
+     - high
+     - The headroom is shared out among these from the first 1.6 GHz
+       placement, and power is measured on the workload at each closure run.
+       If the new layout misses, the README names the layout that is signed
+       off at each grade.
+     - power at each closure run and the layout named per grade, in
+       ``runs/release_1_5.rst`` and the README
+   * - G2
+     - ``design.json`` gives ``clk`` at 0.6734 ns to the bench and the power
+       workload, 7.7% longer than the period of the 1.6 GHz constraints, so
+       sign-off's ``power`` check fails in the 1.6 GHz configuration. The runs
+       of ECO 2's design file read their cases from ``build/eco2/src``, which
+       nothing builds once the ECO is folded in.
+     - high
+     - A second design file, ``design_1600.json``, with ``clk`` at 0.625 ns
+       and the same runs, for the 1.6 GHz configuration. Every run reads its
+       cases from ``tests/cases``.
+     - ``power``, ``design`` and ``bench`` of the sign-off configuration
+       ``oatmeal_vqa_1600``
+   * - G3
+     - ``runs/signoff.csv`` holds release 1.3's setup of +7.5 ps. The new
+       layout has at least +48.4 ps at 673.4 ps, 40.9 ps off against a bar of
+       13.5 ps, and the file has no rows for the 1.6 GHz configuration, so
+       ``record`` fails under the release bars.
+     - high
+     - A record run of both configurations on the release layout, with
+       ``runs/signoff.csv`` committed from it, before the release run.
+     - ``record`` of both configurations in the release run, against
+       ``runs/signoff.csv`` from the record run
+   * - G4
+     - The deciding-cycle check runs only in ECO 2's targets, on the ECO's
+       patched copy of the sources. The ports show the deciding cycle only to
+       within a cycle, so no other check holds it. At 625 ps the path of
+       WEIGHTED_ONLY from the register block to the pool loses 48.4 ps of
+       slack, and a copy of the bit registered beside the pool applies a write
+       one window late while the bench still passes.
+     - high
+     - The check and its planted bypass move into the base make targets, CI
+       and the project checks, on the repository's RTL.
+     - ``make decide-check`` with its planted bypass seen failing, in CI and
+       the project checks
+   * - G5
+     - The specification's drain bound of 11 cycles reads as headroom for
+       closing the drain stages at 625 ps. With the sequencer's counts kept,
+       a register added to drain stage 6 writes a layer's last word in the
+       cycle of the next layer's first read on the same side, and the word is
+       lost.
+     - high
+     - The drain stays at seven cycles, which the sequencer's counts assume.
+       Logic moves only between stages 1 to 6, and each stage's miss of 13
+       to 42 ps at 625 ps is closed within its cycle.
+     - the locked bench against the model's cases, every run

@@ -8,13 +8,14 @@ one instance. These notes give what the chip needs to place, supply, connect
 and time the macro. Port behaviour is specified in *oatmeal-VQA interface*,
 and the units, clocks and modes in *oatmeal-VQA specification*.
 
-These notes describe release 1.4. It is release 1.3's layout with metal-only
-ECO 2, which adds CONTROL bit 1, WEIGHTED_ONLY (*oatmeal-VQA interface*,
-CONTROL; *oatmeal-VQA specification*, section Output pool). The ECO connects
-12 spare cells with wires and vias on M1 to M5 and moves no cell, so the
-outline, pins, LEF abstract, supply grid, placement, constraints and port
-budgets are release 1.3's, and release 1.1's before it. The function of
-release 1.3 is kept with the bit at 0, its reset value.
+These notes describe release 1.5. It is one layout, built with the core
+clock at 1.6 GHz and signed off at both speed grades, 1.485 GHz and 1.6 GHz,
+on the same netlist, DEF and GDS (section `Speed grades`_). Its function is
+release 1.4's, cycle for cycle. Release 1.4 added CONTROL bit 1,
+WEIGHTED_ONLY (*oatmeal-VQA interface*, CONTROL; *oatmeal-VQA
+specification*, section Output pool), as metal-only ECO 2 on release 1.3's
+layout, and from release 1.5 the bit is in the RTL. With the bit at 0, its
+reset value, the function is release 1.3's.
 
 Figures come from run r9 of release 1.3 where the ECO changes nothing, and
 from run r11, the whole sign-off of the ECO layout with its record written
@@ -22,16 +23,86 @@ from run r11, the whole sign-off of the ECO layout with its record written
 logic and clock power 16.483 mW on the workload at TT (16.48 mW in r9), the
 spare cells 0.0129 mW (0.0118), setup and hold +7.4 and +12.4 ps, register
 clock skew 26.4 ps. Both runs are recorded in ``runs/release_1_3.rst`` and
-``runs/release_1_4.rst``. The views of release 1.4 are those of the ECO
-layout: run ``make final``, ``make eco`` and ``make eco-views`` in a checkout
-of the release commit, and they are written to ``build/eco2/views/``.
+``runs/release_1_4.rst``.
 
-Releases 1.1 (commit ``37cd430``), 1.2 (commit ``21f81ea``) and 1.3 (commit
-``db31390``) came before it. Release 1.2 was release 1.1's routed layout with
-functional ECO 1 made on it, and release 1.3 folded ECO 1 into the RTL and
-laid the block out again with spare cells. Each is rebuilt in a checkout of
-its commit: ``make final`` for 1.1 and 1.3, then ``make views``, and for 1.2
-``make final``, ``make eco-source eco-synth eco`` and ``make eco-views``.
+Releases 1.1 (commit ``37cd430``), 1.2 (commit ``21f81ea``), 1.3 (commit
+``db31390``) and 1.4 (commit ``2a307d9``) came before it. Release 1.2 was
+release 1.1's routed layout with functional ECO 1 made on it, release 1.3
+folded ECO 1 into the RTL and laid the block out again with spare cells, and
+release 1.4 was release 1.3's routed layout with ECO 2. Each is rebuilt in a
+checkout of its commit: ``make final`` for 1.1 and 1.3, then ``make views``,
+for 1.2 ``make final``, ``make eco-source eco-synth eco`` and ``make
+eco-views``, and for 1.4 ``make final``, ``make eco`` and ``make eco-views``,
+which write its views to ``build/eco2/views/``.
+
+Speed grades
+============
+
+The block is sold in two speed grades from the one layout. Both grades take
+the same LEF abstract, GDS, netlist, SPEF and timing models, and they differ
+only in the period of ``clk`` in ``func`` and in what follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.485 GHz grade
+     - 1.6 GHz grade
+   * - ``clk`` period in ``func``
+     - 673.4 ps
+     - 625.0 ps
+   * - block constraints, ``func``
+     - ``constraints/oatmeal_vqa.func.sdc``
+     - ``constraints/oatmeal_vqa_1600.func.sdc``
+   * - block constraints, ``shift``
+     - ``constraints/oatmeal_vqa.shift.sdc``
+     - the same file
+   * - hand-off constraints, ``func``
+     - ``oatmeal_vqa.func.SS.sdc``, ``.TT.sdc``, ``.FF.sdc``
+     - ``oatmeal_vqa.func_1600.SS.sdc``, ``.TT.sdc``, ``.FF.sdc``
+   * - hand-off constraints, ``shift``
+     - ``oatmeal_vqa.shift.SS.sdc``, ``.TT.sdc``, ``.FF.sdc``
+     - the same files
+   * - timing models
+     - ``oatmeal_vqa_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the same files
+   * - bound on ``rst_n`` to its synchronizer, and on the APB bridge crossing
+       each way
+     - 673.4 ps
+     - 625.0 ps
+   * - power of each SRAM accessed every cycle, on top of its Liberty power
+       (estimate)
+     - 3.0 mW
+     - 3.24 mW
+   * - patches per second on the throughput workload, at 5,177 cycles a patch
+     - 286,846
+     - 309,059
+   * - sign-off configuration
+     - ``signoff/oatmeal_vqa.toml`` with ``design.json``
+     - ``signoff/oatmeal_vqa_1600.toml`` with ``design_1600.json``
+
+For the chip, only the period of the core clock changes between the grades.
+The chip times its ``clk`` paths to and from the block at the grade's period,
+the one-period bounds on ``rst_n`` and on the APB bridge crossing follow it,
+and dynamic power rises with the clock at the same energy per cycle. The port
+budgets (300 ps in and 270 ps out on the streams, 2.5 ns each way on APB), the
+APB clock of 200 MHz, the ``shift`` mode at 100 MHz, the clock uncertainty and
+every exception are the same at both grades, and so is every cycle count of
+the interface.
+
+One timing model for each corner serves both grades. It is written from the
+1.6 GHz ``func`` constraints, and the period of ``clk`` enters none of its
+arcs. The model writer takes from the constraints the clocks and their ports,
+the case analysis that holds ``scan_mode`` and ``scan_en`` at 0, the derates,
+the clock uncertainty and the exceptions given with ``-from``, and it sets
+port delays and loads of its own. In a trial on release 1.3's layout, the
+models written from the 1.485 GHz constraints were the same as these at every
+corner, byte for byte.
+The chip's own clock therefore sets the period at which the block is timed,
+and the grade is chosen by the chip's constraints alone. Each model also
+gives the block's minimum period of ``clk`` and of ``pclk`` at its corner,
+setup uncertainty included, against which a chip timer can check the chip's
+clock.
 
 Outline
 =======
@@ -153,7 +224,7 @@ Power
 
 Power is that of the final netlist with its extracted parasitics on the
 testbench's throughput workload (the ``workload`` run, 94.9 us), at the
-typical corner and the signed-off period, from run r9:
+typical corner and 1.485 GHz, from run r9:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +288,7 @@ Clocks
      - ``shift``
    * - core
      - ``clk``
-     - 1.485 GHz (0.6734 ns)
+     - 1.485 GHz (0.6734 ns) or 1.6 GHz (0.625 ns), by speed grade
      - 100 MHz
    * - APB
      - ``pclk``
@@ -350,10 +421,11 @@ Either reset may be used alone:
        not at all.
 
 In ``func`` each reset port is timed only to its synchronizer, within one
-period of its own clock, and has no hold requirement. Each synchronizer's
-``scan_mode`` bypass is a kept and-or cell, so that with ``scan_mode`` at 0
-the port reaches only the synchronizer's first stage, which the sign-off
-crossing check verifies as a reset crossing.
+period of its own clock, and has no hold requirement. For ``rst_n`` that is
+673.4 ps at 1.485 GHz and 625.0 ps at 1.6 GHz, and for ``presetn`` 5 ns.
+Each synchronizer's ``scan_mode`` bypass is a kept and-or cell, so that with
+``scan_mode`` at 0 the port reaches only the synchronizer's first stage, which
+the sign-off crossing check verifies as a reset crossing.
 
 Port timing
 ===========
@@ -363,8 +435,8 @@ from the mean clock arrival at the block's own registers, and the constraints
 of both modes set them that way. The timing models carry no budgets. They give
 setup and hold arcs at the ``clk`` and ``pclk`` pins, with the block's clock
 insertion included, against which the chip times its own paths. Every port is
-budgeted for a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. Budgets and
-constraints are unchanged from release 1.1.
+budgeted for a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. The budgets are
+the same at both speed grades and unchanged from release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -598,19 +670,20 @@ A metal-only change on this layout is made with these spares and leaves
 every cell in its place. The LEF abstract, pins, supply straps and outline
 stay as they are, and only wires and vias on the signal layers change.
 
-Release 1.4 uses 12 of the spares for ECO 2: the flip-flop, both inverters
-and the repeater of cluster ``spare12`` and an inverter of ``spare13`` on the
-way from the register block to the pool, eight gates of ``spare42`` at the
-APB bridge and register block (OR2, NOR2, one inverter, AO22, one AND2, one
-NAND2, OA21) and a NAND2 of ``spare35`` at the pool. They are listed with
-what each implements in ``runs/release_1_4.rst``. The flip-flop
-``spare12_flop_0`` holds WEIGHTED_ONLY. Its clock pin left its processing
-element's clock gate for the ungated leaf ``clknet_leaf_89_clk``, and it
-stays on scan chain 7 at position 713. ``runs/eco2/spares_left.csv`` gives the
-862 spare gates and flip-flops left (the 92 tie cells apart) by kind, in all
-and within reach of each unit. ``spare42`` keeps 11 of its 19: an INVx2, the
-four BUFx2, a NAND2, a NOR2, two AND2, the AO21, the XNOR2 and the flip-flop.
-The pool's nine clusters lost one NAND2 between them.
+Release 1.4 used 12 of release 1.3's spares for ECO 2: the flip-flop, both
+inverters and the repeater of cluster ``spare12`` and an inverter of
+``spare13`` on the way from the register block to the pool, eight gates of
+``spare42`` at the APB bridge and register block (OR2, NOR2, one inverter,
+AO22, one AND2, one NAND2, OA21) and a NAND2 of ``spare35`` at the pool. They
+are listed with what each implements in ``runs/release_1_4.rst``. The
+flip-flop ``spare12_flop_0`` held WEIGHTED_ONLY. Its clock pin left its
+processing element's clock gate for the ungated leaf ``clknet_leaf_89_clk``,
+and it stayed on scan chain 7 at position 713. ``runs/eco2/spares_left.csv``
+gives the 862 spare gates and flip-flops left (the 92 tie cells apart) by
+kind, in all and within reach of each unit. ``spare42`` kept 11 of its 19: an
+INVx2, the four BUFx2, a NAND2, a NOR2, two AND2, the AO21, the XNOR2 and the
+flip-flop. The pool's nine clusters lost one NAND2 between them. From release
+1.5 WEIGHTED_ONLY is in the RTL, and no spare of this layout is in use.
 
 Hand-off views
 ==============
@@ -639,8 +712,8 @@ check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
      - Access to each pin by a chip-level router, and the cuts' spacing
        against a chip router's rules.
    * - ``oatmeal_vqa_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models of the ``func`` mode, one cell ``oatmeal_vqa`` in
-       libraries ``oatmeal_vqa_SS``, ``_TT`` and ``_FF``
+     - timing models of the ``func`` mode for both speed grades, one cell
+       ``oatmeal_vqa`` in libraries ``oatmeal_vqa_SS``, ``_TT`` and ``_FF``
      - Each loads in OpenSTA. Every signal port is a pin with the database's
        direction, there is no other pin, and ``VDD`` and ``VSS`` are supply
        pins. The clock insertion falls from SS to TT to FF.
@@ -660,16 +733,21 @@ check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
        load is annotated.
      - Agreement with sign-off's own extraction, which uses its own via
        resistances.
-   * - ``oatmeal_vqa.func.SS.sdc``, ``.func.TT.sdc``, ``.func.FF.sdc``,
+   * - ``oatmeal_vqa.func_1600.SS.sdc``, ``.func_1600.TT.sdc``,
+       ``.func_1600.FF.sdc`` (1.6 GHz), ``oatmeal_vqa.func.SS.sdc``,
+       ``.func.TT.sdc``, ``.func.FF.sdc`` (1.485 GHz),
        ``oatmeal_vqa.shift.SS.sdc``, ``.shift.TT.sdc``, ``.shift.FF.sdc``
-     - the block's constraints of each mode for one corner, standing alone,
-       with every port delay written as a number for that corner
-     - No line sources a file, reads an environment variable or names a
-       reference pin, and every port delay is a plain number. Each file
-       reads without a warning in a timer session of its own with its
-       corner's cell libraries, the netlist and the corner's SPEF. There it
-       gives the same worst setup and hold slack at each of the 320 signal
-       ports as the block's own constraints read in the same way, within
+     - the block's constraints of each grade and mode for one corner,
+       standing alone, with every port delay written as a number for that
+       corner
+     - Each of the nine files exists, and its first line names the block's
+       constraints of its grade and mode and its corner. No line sources a
+       file, reads an environment variable or names a reference pin, and
+       every port delay is a plain number. Each file reads without a warning
+       in a timer session of its own with its corner's cell libraries, the
+       netlist and the corner's SPEF. There it gives the same worst setup and
+       hold slack at each of the 320 signal ports as the block's own
+       constraints of its grade and mode read in the same way, within
        0.1 ps.
      - Use at the chip with the timing models, and agreement with the port
        slacks on sign-off's own parasitics.
@@ -680,19 +758,22 @@ check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
        DRC and LVS ran on the same GDS.
      - A merge with real SRAM layouts, which the kit does not have.
 
-Each check was seen to fail on a damaged copy of its view. In the views run of
-release run r10 every check passed, and the port check compared 1,992 finite
-port slacks in both modes at every corner, with a largest difference of
-0.0010 ps. In release run r12 the views of the ECO layout passed every check
-as well, with a largest difference of 0.0020 ps over the same 1,992 slacks.
+Each check was seen to fail on a damaged copy of its view, and the
+constraint checks also on a 1.6 GHz file replaced by the 1.485 GHz one and on
+a missing file. In the views run of release run r10 every check passed, and
+the port check compared 1,992 finite port slacks in both modes at every
+corner, with a largest difference of 0.0010 ps. In release run r12 the views
+of the ECO layout passed every check as well, with a largest difference of
+0.0020 ps over the same 1,992 slacks.
 
 Each timing model comes from a session with only its own corner's cell
-libraries and parasitics loaded. It is written from the ``func`` constraints
-without the port driving cell, which the model would otherwise count into
-every arc, and the chip applies its own drivers. The ``shift`` mode has no
-model. ``scan_mode`` and ``scan_en`` are held at 0 in the models, so the scan
-ports carry no arcs, and shift timing at the chip needs the netlist, the SPEF
-and the ``shift`` constraints. The model writer leaves out exceptions given
+libraries and parasitics loaded. It is written from the 1.6 GHz ``func``
+constraints without the port driving cell, which the model would otherwise
+count into every arc, and the chip applies its own drivers. The same model
+serves the 1.485 GHz grade (section `Speed grades`_). The ``shift`` mode has
+no model. ``scan_mode`` and ``scan_en`` are held at 0 in the models, so the
+scan ports carry no arcs, and shift timing at the chip needs the netlist, the
+SPEF and the ``shift`` constraints. The model writer leaves out exceptions given
 with ``-to`` or ``-through``, which here are the bounds on the APB bridge
 crossing, so a model may be tighter than the block's own sign-off there.
 
@@ -750,10 +831,10 @@ Known limitations
 * The SRAM macros have a typical-only timing view. Every model uses it at
   every corner, with the 10% derate that the constraints give the macros, so
   paths through the SRAMs are estimates in all three models and in sign-off.
-* SRAM power is counted as 3 mW for each of the 15 macros on top of its
-  Liberty power. The power and IR drop figures above are estimates for that
-  reason, and activity comes from a simulation without cell delays, so glitch
-  power is left out.
+* SRAM power is counted for each of the 15 macros on top of its Liberty
+  power, as 3 mW at 1.485 GHz and 3.24 mW at 1.6 GHz. The power and IR drop
+  figures above are estimates for that reason, and activity comes from a
+  simulation without cell delays, so glitch power is left out.
 * The LEF abstract gives the bounding rectangle as ``SIZE``, so a placer that
   tests overlap by bounding box sees the frame writer in the notch as an
   overlap.

@@ -6,6 +6,10 @@ This is what is seen at the ports and registers of ``oatmeal_vqa``. It is
 complete enough to verify the block from. Sizes, layouts and arithmetic are in
 the specification (*oatmeal-VQA specification*).
 
+The block is sold in two speed grades, with ``clk`` at 1.485 GHz or at
+1.6 GHz. Both behave alike at the ports and registers, cycle for cycle, so
+everything below holds at either grade.
+
 Ports
 =====
 
@@ -21,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.485 GHz
+     - core clock, 1.485 GHz or 1.6 GHz by speed grade
    * - ``rst_n``
      - in
      - 1

@@ -6,8 +6,10 @@ oatmeal-VQA scores sampled 32x32 luma patches of decoded frames with a quantized
 convolutional network and sends one saliency-weighted window score per frame to
 rate control. The network runs on an output-stationary systolic array of eight
 rows and ``COLUMNS`` columns of INT8 x INT8 multiply-accumulates. The block is one
-flat ASAP7 macro, ``oatmeal_vqa``, with a core clock of 1.485 GHz (period
-0.6734 ns) and an APB clock of 200 MHz.
+flat ASAP7 macro, ``oatmeal_vqa``, with an APB clock of 200 MHz. It is sold in
+two speed grades from one layout, with the core clock at 1.485 GHz (period
+0.6734 ns) or at 1.6 GHz (period 0.625 ns). Both grades run the same cycles
+and differ only in the core clock's period.
 
 Behaviour at the ports and registers is given in the interface description
 (*oatmeal-VQA interface*). This document gives the function of each unit, the
@@ -422,6 +424,10 @@ cycles. For the reference network:
      - 5,172
      - 6,553
 
+On the testbench's throughput workload at eight columns a patch takes 5,177
+cycles at either grade. The block therefore scores 286,846 patches per second
+at 1.485 GHz and 309,059 at 1.6 GHz.
+
 Drain path
 ==========
 
@@ -452,7 +458,12 @@ which that word is written into the activation macro.
      - write at the macro's clock edge that closes cycle 6
 
 Every word is written at the sixth clock edge after its capture edge, which
-the count above calls cycle 7, against the limit of 11.
+the count above calls cycle 7, against the limit of 11. The sequencer's
+counts assume exactly these seven cycles (section Layer interlock), so the
+limit is no headroom. A register added to the drain would move a layer's last
+write onto the cycle of the next layer's first read on the same side, and that
+word would be lost. Logic may move between stages 1 to 6, and every stage
+must close within its own cycle at either grade.
 The drain select of column ``c`` is the register of ``wave[c] AND array_enable``
 on the ungated clock, and the same bit is the word's valid flag through the
 requantizer, which never stalls. A stall of the array therefore never repeats or
@@ -558,7 +569,7 @@ Clocks, resets and modes
      - ``shift``
    * - core
      - ``clk``
-     - 0.6734 ns
+     - 0.6734 ns at 1.485 GHz, 0.625 ns at 1.6 GHz
      - 10 ns
    * - APB
      - ``pclk``
@@ -667,7 +678,8 @@ that the kit's spacing rules need.
 
 The drop is analysed with the chip's bumps modelled as feed points on the M9
 straps, 50 um apart for each rail and checkered between the rails, and every
-SRAM counted at 3 mW on top of its Liberty power.
+SRAM counted on top of its Liberty power at 3 mW at 1.485 GHz, or 3.24 mW at
+1.6 GHz, the same energy per cycle.
 
 Clock tree
 ==========
