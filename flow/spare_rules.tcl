@@ -40,6 +40,8 @@ set spare_control [list \
   sequencer {^u_sequencer\.} 2 \
   intake {^u_intake\.} 2 \
   apb {^u_(apb|regs)\.} 2]
+# regions whose flip-flop sits on an ungated leaf of clk
+set spare_ungated_regions [lmap {region pattern count} $spare_control {set region}]
 
 # within spare_pool_reach of the pool's control registers: release 1.2's ECO 1 mapped onto the mix by kind
 # (its AND3, AND4 and NOR3 rebuilt from two-input gates, the AND2x4 as an AND2, its 30 tap buffers as buffers)

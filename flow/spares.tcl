@@ -148,7 +148,7 @@ proc find_place {tx ty} {
   return $best
 }
 
-# each grid spare flip-flop takes the clock gate of the nearest gated register, as nearly every register of the
+# each grid or coverage spare flip-flop takes the clock gate of the nearest gated register, as nearly every register of the
 # design does; spare sinks on the ungated root grew the clk tree by about 250 buffers at the tree stage. The
 # flip-flops of the control clusters go on the ungated clk net instead, because a register that a late change
 # adds to control logic must load in every cycle, as CONTROL.WEIGHTED_ONLY did
@@ -227,10 +227,10 @@ proc add_cluster {region tx ty} {
         tie_lo { [$inst findITerm L] connect $lo }
         flop {
           [$inst findITerm D] connect $lo
-          if {$region eq "grid"} {
-            [$inst findITerm CLK] connect [nearest_gated_clock $cx $row_y]
-          } else {
+          if {$region in $::spare_ungated_regions} {
             [$inst findITerm CLK] connect $clk_net
+          } else {
+            [$inst findITerm CLK] connect [nearest_gated_clock $cx $row_y]
           }
           [$inst findITerm SE] connect $enable_net
         }

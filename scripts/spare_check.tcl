@@ -452,7 +452,7 @@ dict for {name inst} $spares {
         finding $name $reason
       }
       # control clusters keep their flip-flop on an ungated leaf, so that it loads in every cycle
-      if {[dict get $plan $name region] ne "grid" && [llength $gates]} {
+      if {[dict get $plan $name region] in $::spare_ungated_regions && [llength $gates]} {
         finding $name "in a [dict get $plan $name region] cluster, but clocked through [join $gates { and }]"
       }
       set reason [enable_reason [$inst findITerm SE]]

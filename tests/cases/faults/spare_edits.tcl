@@ -92,7 +92,7 @@ set plan_file [expr {[info exists ::env(PLAN)] ? $::env(PLAN) : "$::env(RESULTS_
 set control_flop ""
 foreach line [lrange [split [read [open $plan_file]] \n] 2 end] {
   lassign [split $line ,] cluster region name kind
-  if {$kind eq "flop" && $region ne "grid" && $region ne ""} {
+  if {$kind eq "flop" && $region in {pool sequencer intake apb}} {
     set control_flop [spare $name]
     break
   }
