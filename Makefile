@@ -11,13 +11,19 @@ PARAMETERS = $(if $(COLUMNS),COLUMNS=$(COLUMNS))
 export PLATFORM_DIR THREADS
 export RESULTS_DIR = $(BUILD)
 export NETLIST = $(BUILD)/synth/$(DESIGN).v
-export SYNTH_SDC = constraints/$(DESIGN)_1600.func.sdc
+
+# the layout is built and checked at the 1.6 GHz grade, and the 1.485 GHz grade reads it with its own constraints
+FUNC_SDC = constraints/$(DESIGN)_1600.func.sdc
+BASE_FUNC_SDC = constraints/$(DESIGN).func.sdc
+SHIFT_SDC = constraints/$(DESIGN).shift.sdc
+MODE_SDCS = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+export SYNTH_SDC = $(FUNC_SDC)
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 LIST_ROOT = $(patsubst %/,%,$(dir $(FILE_LIST)))/..
 RTL_FILES = $(addprefix $(LIST_ROOT)/,$(shell sed -e 's/\#.*//' -e 's|//.*||' $(FILE_LIST)))
-SDC_FILES = constraints/$(DESIGN)_1600.func.sdc constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+SDC_FILES = $(FUNC_SDC) $(BASE_FUNC_SDC) $(SHIFT_SDC)
 COMMON = flow/settings.tcl tools/tools.mk tools/layout_options.tcl
 
 SYNTH_INPUTS = $(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) tools/tools.mk
@@ -130,14 +136,15 @@ stage-slack: $(STAMPS)/route.done
 	DATABASE=$(ROUTED) SPEF=$(SPEF) $(PNR) scripts/stage_slack.tcl
 
 clock-report: $(STAMPS)/route.done
-	for mode in func shift; do for corner in slow fast; do \
-	  DATABASE=$(ROUTED) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner OUTPUT=$(BUILD)/reports/clock.$$mode.$$corner.csv \
+	for mode_sdc in $(MODE_SDCS); do for corner in slow fast; do \
+	  DATABASE=$(ROUTED) SDC=$${mode_sdc#*:} CORNER=$$corner OUTPUT=$(BUILD)/reports/clock.$${mode_sdc%%:*}.$$corner.csv \
 	  $(PNR) scripts/clock_report.tcl || exit 1; done; done
 
 # routed database: router violations, unrouted nets, macros, supply pins and the flow's own slack in each mode
+# the func mode is timed at 1.6 GHz only, because the 1.485 GHz constraints differ in the core period alone (sdc-grades)
 route-gate: $(STAMPS)/route.done
-	status=0; for mode in func shift; do \
-	  DATABASE=$(ROUTED) DRC_REPORT=$(ROUTED_DRC) SDC=constraints/$(DESIGN).$$mode.sdc $(PNR) scripts/route_gate.tcl || status=1; \
+	status=0; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  DATABASE=$(ROUTED) DRC_REPORT=$(ROUTED_DRC) SDC=$$sdc $(PNR) scripts/route_gate.tcl || status=1; \
 	done; exit $$status
 
 design-check: $(STAMPS)/route.done
@@ -206,6 +213,35 @@ inside-check:
 	$(call expect_failure,sim/inside_check.sh --broken-index,inside_index,RING.CHECK.FAIL.entry)
 	$(call expect_failure,sim/inside_check.sh --broken-enable,inside_enable,ENABLE.CHECK.FAIL.busy.0)
 
+# the deciding cycle of WEIGHTED_ONLY, checked inside the pool on the apb run, and seen failing on a pool that
+# takes a CONTROL write in the cycle it is accepted
+.PHONY: decide-check
+decide-check:
+	sim/decide_check.sh
+	@mkdir -p $(FAULT_BUILD)
+	$(call expect_failure,sim/decide_check.sh --broken-bypass,decide_bypass,DECIDE.CHECK.FAIL.WEIGHTED_ONLY.is BENCH.PASS)
+
+# both grades' constraints, configurations and design files against each other, and the same check seen failing
+# on copies with the 1.6 GHz setup uncertainty raised, a bench run dropped at 1.6 GHz and the base naming the
+# 1.6 GHz design file
+.PHONY: sdc-grades
+GRADE_FILES = $(SDC_FILES) design.json design_1600.json signoff/$(DESIGN).toml signoff/$(DESIGN)_1600.toml \
+  signoff/$(DESIGN).limits.toml signoff/$(DESIGN)_1600.limits.toml
+GRADE_FAULT = $(FAULT_BUILD)/grades
+
+sdc-grades:
+	python3 scripts/sdc_grades.py
+	rm -rf $(GRADE_FAULT)
+	mkdir -p $(GRADE_FAULT)
+	cp --parents $(GRADE_FILES) $(GRADE_FAULT)
+	sed -i 's/^set_clock_uncertainty -setup 20 \[get_clocks clk\]$$/set_clock_uncertainty -setup 25 [get_clocks clk]/' $(GRADE_FAULT)/$(FUNC_SDC)
+	sed -i '/"+test=held +cases=tests\/cases",/d' $(GRADE_FAULT)/design_1600.json
+	sed -i 's/^design = "design.json"$$/design = "design_1600.json"/' $(GRADE_FAULT)/signoff/$(DESIGN).toml
+	! cmp -s $(FUNC_SDC) $(GRADE_FAULT)/$(FUNC_SDC)
+	! cmp -s design_1600.json $(GRADE_FAULT)/design_1600.json
+	! cmp -s signoff/$(DESIGN).toml $(GRADE_FAULT)/signoff/$(DESIGN).toml
+	$(call expect_failure,python3 scripts/sdc_grades.py $(GRADE_FAULT),sdc_grades,line.6.differs:.*-setup.25 bench.plusargs names.design_1600.json sdc.grades:.FAIL)
+
 # unit proof of the register counters, and the same proof seen failing on a counter that drops bit 22
 .PHONY: formal-counter
 formal-counter:
@@ -215,29 +251,39 @@ formal-counter:
 	! cmp -s rtl/oatmeal_counter.sv $(FAULT_BUILD)/oatmeal_counter.sv
 	$(call expect_failure,formal/counter/run.sh $(BUILD)/formal/counter_fault $(FAULT_BUILD)/oatmeal_counter.sv,counter_proof,Assert.failed COUNTER.PROOF.FAIL)
 
+# unit proof of the intake's pre-decoded entry enables, and the same proof seen failing with the two next values swapped
+.PHONY: formal-intake
+formal-intake:
+	formal/intake/run.sh $(BUILD)/formal/intake
+	@mkdir -p $(FAULT_BUILD)
+	sed '/entry_open\[[01]\] <=/y/01/10/' rtl/oatmeal_intake.sv > $(FAULT_BUILD)/oatmeal_intake.sv
+	test $$(diff rtl/oatmeal_intake.sv $(FAULT_BUILD)/oatmeal_intake.sv | grep -c '^> *entry_open\[[01]\] <=') -eq 2
+	$(call expect_failure,formal/intake/run.sh $(BUILD)/formal/intake_fault $(FAULT_BUILD)/oatmeal_intake.sv,intake_proof,Assert.failed open_rule INTAKE.PROOF.FAIL)
+
 # the README's test command
 .PHONY: ci
 ci:
 	scripts/ci.sh
 
-# the whole sign-off from a clean checkout, then the project's own checks of what it does not measure, for the
-# base layout and for ECO 2 on it (eco/); the sign-off runs go one at a time, and each step runs even when another fails
+# the whole sign-off from a clean checkout: both grades on the one layout, one run after the other, then the
+# project's own checks of what sign-off does not measure, once; each step runs even when another fails
 SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_OUT_1600 = build/signoff/$(DESIGN)_1600
 FINAL_DB = $(BUILD)/6_final.odb
-SIGNOFF_STEPS = signoff-base signoff-eco project-checks eco-project-checks
+SIGNOFF_STEPS = signoff-base signoff-1600 project-checks
 
-.PHONY: signoff signoff-base signoff-eco project-checks cell-origin final-clock-tree final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift power-groups
-signoff: $(STAMPS)/final.done eco-synth eco
-	$(MAKE) -k $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-base signoff-1600 project-checks cell-origin final-clock-tree final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift power-groups
+signoff: $(STAMPS)/final.done
+	$(MAKE) -k -j1 $(SIGNOFF_STEPS)
 
 # no sub-make on these lines, so that make -n only prints them
 signoff-base: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN).toml -j 6 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-signoff-eco: eco eco-synth
-	signoff run $(ECO_CONFIG) -j 6 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+signoff-1600: $(STAMPS)/final.done
+	signoff run signoff/$(DESIGN)_1600.toml -j 6 --out $(SIGNOFF_OUT_1600) $(SIGNOFF_FLAGS)
 
-# each check runs even when another fails
-project-checks: spare-check final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter inside-check equiv cell-origin final-clock-tree power-groups
+# each check runs even when another fails; checks whose figures depend on the period read the 1.6 GHz run
+project-checks: spare-check final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter formal-intake inside-check decide-check sdc-grades equiv cell-origin final-clock-tree power-groups
 
 # spare cells: every planned spare in place and connected as its kind requires, with the reach, pool and unit records
 .PHONY: spare-check spare-faults
@@ -246,7 +292,8 @@ SPARE_PLAN = $(BUILD)/reports/3_2_spares.csv
 spare-check: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) NETLIST=$(BUILD)/6_final.v PLAN=$(SPARE_PLAN) $(PNR) scripts/spare_check.tcl
 
-# the spare check seen failing on a spare moved three sites, a spare gate whose output has a load and a spare removed
+# the spare check seen failing on a spare moved three sites, a spare gate whose output has a load, a spare removed
+# and a control cluster's flip-flop under a clock gate
 SPARE_FAULT = OUTPUT_CELLS=$(FAULT_BUILD)/spare_cells.csv OUTPUT_REACH=$(FAULT_BUILD)/spare_reach.csv PLAN=$(SPARE_PLAN)
 spare-faults: $(STAMPS)/final.done
 	@mkdir -p $(FAULT_BUILD)
@@ -254,14 +301,15 @@ spare-faults: $(STAMPS)/final.done
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/spare_edits_moved.odb NETLIST=$(FAULT_BUILD)/spare_edits_moved.v $(SPARE_FAULT) $(PNR) scripts/spare_check.tcl,spare_moved,spare1_nand2_0:.placed.at spare.check:.FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/spare_edits_loaded.odb NETLIST=$(FAULT_BUILD)/spare_edits_loaded.v $(SPARE_FAULT) $(PNR) scripts/spare_check.tcl,spare_loaded,spare2_and2_0:.output.Y.is.not.open spare2_and2_0:.output.Y.reaches.other.pins spare.check:.FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/spare_edits_removed.odb NETLIST=$(FAULT_BUILD)/spare_edits_removed.v $(SPARE_FAULT) $(PNR) scripts/spare_check.tcl,spare_removed,spare3_xnor2_0:.not.in.the.database spare3_xnor2_0:.not.in.the.netlist spare.check:.FAIL)
+	$(call expect_failure,DATABASE=$(FAULT_BUILD)/spare_edits_gated.odb NETLIST=$(FAULT_BUILD)/spare_edits_gated.v $(SPARE_FAULT) $(PNR) scripts/spare_check.tcl,spare_gated,cluster..but.clocked.through spare.check:.FAIL)
 
 final-stage-slack: $(STAMPS)/final.done
-	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl
+	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(SIGNOFF_OUT_1600)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl
 final-clone-record: $(STAMPS)/final.done
-	DATABASE=$(FINAL_DB) $(PNR) scripts/clone_record.tcl
+	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) $(PNR) scripts/clone_record.tcl
 final-clocks: $(STAMPS)/final.done
-	for mode in func shift; do for corner in slow fast; do \
-	  DATABASE=$(FINAL_DB) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner OUTPUT=runs/clock.$$mode.$$corner.csv \
+	for mode_sdc in $(MODE_SDCS); do for corner in slow fast; do \
+	  DATABASE=$(FINAL_DB) SDC=$${mode_sdc#*:} CORNER=$$corner OUTPUT=runs/clock.$${mode_sdc%%:*}.$$corner.csv \
 	  $(PNR) scripts/clock_report.tcl || exit 1; done; done
 final-design-check: $(STAMPS)/final.done
 	DATABASE=$(BUILD)/2_1_floorplan.odb $(PNR) scripts/design_check.tcl
@@ -270,23 +318,26 @@ final-design-check: $(STAMPS)/final.done
 cell-origin: $(STAMPS)/final.done
 	$(PNR) scripts/cell_origin.tcl
 final-clock-tree: $(STAMPS)/final.done
-	DATABASE=$(FINAL_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(PNR) scripts/clock_tree.tcl
+	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF_DIR=$(SIGNOFF_OUT_1600)/parasitics $(PNR) scripts/clock_tree.tcl
 final-slvt: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) $(PNR) scripts/slvt_share.tcl
+# each SRAM and the drop of each rail, from each grade's run
 sram-power:
 	python3 scripts/sram_power.py $(SIGNOFF_OUT) signoff/$(DESIGN).toml runs/sram_power.csv
-# sign-off's power of each cell on the workload, summed by unit, hold buffers, delay cells and the clock network
+	python3 scripts/sram_power.py $(SIGNOFF_OUT_1600) signoff/$(DESIGN)_1600.toml runs/sram_power_1600.csv
+# sign-off's power of each cell on the workload of each grade, summed by unit, hold buffers, delay cells and the clock network
 power-groups: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) $(PNR) scripts/power_groups.tcl
+	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT_1600) OUTPUT=runs/power_groups_1600.csv $(PNR) scripts/power_groups.tcl
 final-scan-shift: $(STAMPS)/final.done
 	sim/scan_shift.sh $(BUILD)/6_final.v
 
-# the views check seen failing on standalone constraints with one port delay moved by 0.5 ps
+# the views check seen failing on a port delay moved by 0.5 ps, a grade's file swapped for the other's and a missing file
 .PHONY: views-faults
 views-faults:
 	@mkdir -p $(FAULT_BUILD)
 	VIEWS=$(BUILD)/views FAULT_VIEWS=$(FAULT_BUILD)/views tclsh $(FAULTS)/views_port_delay.tcl
-	$(call expect_failure,VIEWS=$(FAULT_BUILD)/views sta -no_init -no_splash -exit flow/views_check.tcl,views_port_delay,ports-func-SS:.FAIL.*patch_tready)
+	$(call expect_failure,VIEWS=$(FAULT_BUILD)/views sta -no_init -no_splash -exit flow/views_check.tcl,views_port_delay,ports-func-SS:.FAIL.*patch_tready sdc-func_1600-TT:.FAIL.*oatmeal_vqa.func.sdc ports-func_1600-TT:.FAIL sdc-shift-FF:.FAIL.*no.file ports-shift-FF:.FAIL.*no.file)
 
 # the committed pictures in doc/, drawn from the final layout with the spare cells apart
 .PHONY: pictures
@@ -306,5 +357,3 @@ views: $(STAMPS)/final.done
 	sta -no_init -no_splash -exit flow/views_check.tcl > $(BUILD)/logs/views_check.log 2>&1; status=$$?; \
 	grep -E '^(views check|Error)' $(BUILD)/logs/views_check.log; \
 	[ $$status -eq 0 ] && grep -q '^views check: every view passed' $(BUILD)/logs/views_check.log
-
-include eco/source.mk eco/layout.mk eco/checks.mk

@@ -57,10 +57,19 @@ fi
 
 step model make -f model/model.mk model-test
 step formal_counter make formal-counter
+step formal_intake make formal-intake
 step inside_check make inside-check
+step decide_check make decide-check
+step sdc_grades make sdc-grades
+
+# mutants run at 1.485 GHz alone, because both grades simulate the same RTL and cases cycle for cycle; the 1.6 GHz
+# bench runs as well, as its grade's sign-off runs it, and takes under a minute
 step signoff_function signoff_step signoff_function signoff/oatmeal_vqa.toml --only lock,design,bench,mutants --out build/signoff_ci
+step signoff_function_1600 signoff_step signoff_function_1600 signoff/oatmeal_vqa_1600.toml --only lock,design,bench --out build/signoff_ci_1600
+
 step flow make final THREADS="$threads"
 step signoff_early signoff_step signoff_early signoff/oatmeal_vqa.toml --early build/oatmeal_vqa/3_4_clone.def --out build/signoff_early
+step signoff_early_1600 signoff_step signoff_early_1600 signoff/oatmeal_vqa_1600.toml --early build/oatmeal_vqa/3_4_clone.def --out build/signoff_early_1600
 step design_check make design-check
 step route_gate make route-gate
 step check_faults make check-faults
@@ -69,17 +78,6 @@ step scan_shift make scan-shift-routed
 step equivalence make equiv
 step spare_check make spare-check
 step spare_faults make spare-faults
-
-# metal-only ECO 2 on the final layout, with its own route gate, chains, equivalence and spare check
-# the ECO's early sign-off is left out because the ECO keeps release 1.3's placement, taps and constraints, which the
-# base's early sign-off above judges, and the frozen check of its sign-off configuration holds the placement
-step eco_source make eco-source
-step eco_decide_check make eco-decide-check
-step eco_flow make eco THREADS="$threads"
-step eco_route_gate make eco-route-gate
-step eco_scan_shift make eco-scan-shift
-step eco_equivalence make eco-equiv THREADS="$threads"
-step eco_spare_check make eco-spare-check
 
 echo "failed steps: ${failures[*]:-none}; open steps listed in signoff/pending: $open"
 echo "$passed passed, $failed failed; build/ holds $(du -sh build/ | cut -f1), $(df -Ph build/ | awk 'NR == 2 { print $4 }') free"

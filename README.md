@@ -214,18 +214,12 @@ The test command is `make ci`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model self-checks; the counter proof; the result ring and array enable checks; sign-off's lock, design, bench and mutant checks; the flow to the final database and GDS; early sign-off on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; the spare check and its planted faults; for ECO 2, its patched copy, the deciding-cycle check, the ECO stage, its route gate, chains and shift, equivalence and spare check (the ECO's early sign-off is left out: its placement, taps and constraints are release 1.3's, which the base's early sign-off judges, and sign-off's `frozen` holds the placement) |
+| `make ci` | model self-checks; the counter proof; the result ring, array enable and deciding-cycle checks; the check that both grades' constraints, configurations and design files differ only by the period; sign-off's lock, design, bench and mutant checks at 1.485 GHz, and its lock, design and bench checks at 1.6 GHz; the flow with the 1.6 GHz constraints to the final database and GDS; early sign-off of both grades on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; the spare check and its planted faults |
 | `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
-| `make signoff` | every result from a clean checkout to GDS and the ECO layout, then `signoff run` of `signoff/oatmeal_vqa.toml` and of `signoff/oatmeal_vqa_eco2.toml`, and the project's own checks on both layouts; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff run` of `signoff/oatmeal_vqa.toml` and of `signoff/oatmeal_vqa_1600.toml` on the one layout, one after the other, and the project's own checks once, those whose figures depend on the period at 1.6 GHz; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
 | `make spare-check` | the spare check on the final layout, writing `runs/spare_cells.csv` and `runs/spare_reach.csv` |
-| `make spare-faults` | the spare check seen failing on a spare moved, a spare gate with a loaded output and a spare removed |
+| `make spare-faults` | the spare check seen failing on a spare moved, a spare gate with a loaded output, a spare removed and a control cluster's spare flip-flop under a clock gate |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, standalone SDCs of both modes per corner, each checked |
-| `make eco-source` | ECO 2's copy of RTL, bench, model and cases in `build/eco2/src`, with the patches of `eco/` applied and the cases written again by the patched model |
-| `make eco` | ECO 2 on the final layout from spare cells: edit, route of the changed nets, splice, final database and GDS in `build/eco2/` |
-| `make eco-synth` | synthesis of the patched copy, the reference of the ECO's sign-off `equiv` |
-| `make eco-project-checks` | the project's checks on the ECO layout, with their tables in `runs/eco2/`, the spare check in ECO mode and the deciding-cycle check among them |
-| `make eco-views` | the hand-off views of the ECO layout in `build/eco2/views/`, checked as the base's are |
-| `make eco-pictures` | `doc/layout_eco2.png`, with the used spares drawn apart |
 | `make views-faults` | the views check seen failing on standalone constraints with one port delay moved |
 | `make pictures` | `doc/layout.png` and `doc/layout_clock.png` from the final layout |
 | `sim/regress.sh` | every bench run in both simulators at 3, 8 and 10 columns |
