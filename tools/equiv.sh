@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
 # tools/equiv.sh [NETLIST...] | tools/equiv.sh --broken | tools/equiv.sh --broken-clone
 # EQUIV_FILES names another file list (an ECO's patched copy) and EQUIV_WORK another work folder;
-# EQUIV_BROKEN_NETLIST and EQUIV_BROKEN_CELLS move the --broken gate to another netlist and instance prefix;
-# EQUIV_RENAME ("INSTANCE=NAME ...") gives registers of the netlist the RTL's names in the proved copy;
-# EQUIV_BROKEN_UNPROVED accepts an INCONCLUSIVE end of --broken as well as NOT-EQUIVALENT
+# EQUIV_BROKEN_NETLIST and EQUIV_BROKEN_CELLS move the --broken gate to another netlist and instance prefix
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -130,24 +128,6 @@ prove() {
     END { if (removed != 1 || declared != 1) exit 1 }
   ' "$netlist" > "$work/in/layout.v" || fail "scan_out not taken off a copy of $netlist"
 
-  # eqcheck pairs registers by name, so a spare flip-flop that a metal-only change put in use takes the name of
-  # the RTL register that it holds
-  local pair from to
-  for pair in ${EQUIV_RENAME:-}; do
-    from=${pair%%=*}
-    to=${pair#*=}
-    if grep -qF -e "\\$to " -e " $to " "$work/in/layout.v"; then
-      fail "$to is already a name in $netlist"
-    fi
-    awk -v from="$from" -v to="$to" '
-      ($2 == from || $2 == "\\" from) && $3 ~ /^\(/ { $2 = "\\" to; renamed++ }
-      { print }
-      END { if (renamed != 1) exit 1 }
-    ' "$work/in/layout.v" > "$work/in/renamed.v" || fail "no single instance $from in $netlist"
-    mv "$work/in/renamed.v" "$work/in/layout.v"
-    echo "$from proved as $to"
-  done
-
   # fill, decap and tap cells have neither pins nor a timing view
   local physical
   physical=$(grep -oE '^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)\s' "$netlist" | tr -d ' \t' | sort -u | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g' || true)
@@ -253,22 +233,10 @@ if [ "${1:-}" = "--broken" ]; then
   if (prove "$broken"); then
     fail "the broken netlist was proved"
   fi
-  verdict=$(grep -h 'Verdict:' "$base/${design}_broken/run.log" | tail -1)
-  case "$verdict" in
-    *NOT-EQUIVALENT*)
-      echo "EQUIV BROKEN SEEN: $verdict"
-      exit 0
-      ;;
-    *"INCONCLUSIVE (exit 2)"*)
-      # a gate whose fault shows only after an APB read or a whole window has no difference within eqcheck's
-      # search; with EQUIV_BROKEN_UNPROVED set, such a netlist must only fail to be proved
-      if [ -n "${EQUIV_BROKEN_UNPROVED:-}" ]; then
-        echo "EQUIV BROKEN NOT PROVED: $verdict"
-        exit 0
-      fi
-      ;;
-  esac
-  fail "the broken netlist ended without a difference: $verdict"
+  verdict=$(grep -h 'Verdict:' "$base/${design}_broken/run.log" | tail -1 || true)
+  [[ "$verdict" == *NOT-EQUIVALENT* ]] || fail "the broken netlist ended without a difference: $verdict"
+  echo "EQUIV BROKEN SEEN: $verdict"
+  exit 0
 fi
 
 # bad input: one clone of the layout netlist loads another register's data, which must not be proved
