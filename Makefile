@@ -176,6 +176,7 @@ check-faults: $(STAMPS)/route.done
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/slvt_edits.odb $(PNR) scripts/slvt_share.tcl,slvt_share,slvt.share:.FAIL)
 	$(call expect_failure,DATABASE=$(FAULT_BUILD)/no_broadcast.odb OUTPUT=$(FAULT_BUILD)/clones.csv $(PNR) scripts/clone_record.tcl,clone_record,no.broadcast.register)
 	$(call expect_failure,DATABASE=$(BUILD)/3_4_clone.odb SDC=$(FAULTS)/stage_false_path.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_no_path,stage.4:.no.timed.path)
+	$(call expect_failure,DATABASE=$(BUILD)/3_4_clone.odb SDC=$(FAULTS)/classes_false_path.sdc OUTPUT=$(FAULT_BUILD)/classes.csv $(PNR) scripts/path_classes.tcl,classes_no_path,class.sram_read:.no.timed.path path.classes:.FAIL)
 	$(call expect_failure,DATABASE=$(BUILD)/3_4_clone.odb SDC=$(FAULTS)/stage_uncertainty.sdc OUTPUT=$(FAULT_BUILD)/stage.csv $(PNR) scripts/stage_slack.tcl,stage_spread,^stage.spread stage.slack:.FAIL)
 	$(call expect_failure,DATABASE=$(BUILD)/4_1_cts.odb SDC=$(FAULTS)/clock_slew_limit.sdc CORNER=slow $(PNR) scripts/clock_report.tcl,clock_slew,limit.5.0.ps.FAIL)
 	$(call expect_failure,DATABASE=$(BUILD)/3_3_repair.odb CORNER=slow $(PNR) scripts/clock_report.tcl,clock_no_tree,has.no.clock.tree)
@@ -272,7 +273,7 @@ SIGNOFF_OUT_1600 = build/signoff/$(DESIGN)_1600
 FINAL_DB = $(BUILD)/6_final.odb
 SIGNOFF_STEPS = signoff-base signoff-1600 project-checks
 
-.PHONY: signoff signoff-base signoff-1600 project-checks cell-origin final-clock-tree final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift power-groups
+.PHONY: signoff signoff-base signoff-1600 project-checks cell-origin final-clock-tree final-stage-slack final-path-classes final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift power-groups
 signoff: $(STAMPS)/final.done
 	$(MAKE) -k -j1 $(SIGNOFF_STEPS)
 
@@ -283,7 +284,7 @@ signoff-1600: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN)_1600.toml -j 6 --out $(SIGNOFF_OUT_1600) $(SIGNOFF_FLAGS)
 
 # each check runs even when another fails; checks whose figures depend on the period read the 1.6 GHz run
-project-checks: spare-check final-stage-slack final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter formal-intake inside-check decide-check sdc-grades equiv cell-origin final-clock-tree power-groups
+project-checks: spare-check final-stage-slack final-path-classes final-clone-record final-clocks final-design-check final-slvt sram-power final-scan-shift reset-x formal-counter formal-intake inside-check decide-check sdc-grades equiv cell-origin final-clock-tree power-groups
 
 # spare cells: every planned spare in place and connected as its kind requires, with the reach, pool and unit records
 .PHONY: spare-check spare-faults
@@ -305,6 +306,9 @@ spare-faults: $(STAMPS)/final.done
 
 final-stage-slack: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(SIGNOFF_OUT_1600)/parasitics/SS.spef $(PNR) scripts/stage_slack.tcl
+# the worst setup path of each class at 1.6 GHz, on the 1.6 GHz run's parasitics
+final-path-classes: $(STAMPS)/final.done
+	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) SPEF=$(SIGNOFF_OUT_1600)/parasitics/SS.spef $(PNR) scripts/path_classes.tcl
 final-clone-record: $(STAMPS)/final.done
 	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) $(PNR) scripts/clone_record.tcl
 final-clocks: $(STAMPS)/final.done

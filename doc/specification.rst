@@ -902,8 +902,9 @@ Connections
      - the cluster's low tie
    * - flip-flop
      - ``CLK``
-     - a leaf of the ``clk`` tree behind the clock gate of the nearest gated
-       register
+     - in a control cluster (pool, sequencer, intake, register block and APB
+       bridge), an ungated leaf of the ``clk`` tree; in a grid or coverage
+       cluster, a leaf behind the clock gate of the nearest gated register
    * - flip-flop
      - ``SE``
      - the ``scan_en`` tree, through buffers and inverter pairs
@@ -914,19 +915,27 @@ Connections
      - output
      - inputs of spares of its own cluster only
 
-The stage connects each spare flip-flop's clock pin, before the tree exists,
-to the clock gate output of the nearest gated ``clk`` register, so the tree
-builder makes it a sink of a leaf behind that unit's clock gate. Nearly every
-register of the design sits behind such a gate, so a spare flip-flop takes the
-clock that the logic around it takes. With the spare flip-flops on the
-ungated root instead, the tree stage built about 250 more buffers, because 46
-scattered sinks joined the root's own clusters. Its scan input and output are
+The stage connects the clock pin of each control cluster's spare flip-flop,
+before the tree exists, to the ungated ``clk`` net, so the tree builder makes it
+a sink of an ungated leaf. A register that a late change adds to control logic
+often loads on every register write or in reset, which no unit's clock gate
+covers: release 1.4 had to move the clock pin of the flip-flop that holds
+CONTROL.WEIGHTED_ONLY in metal for that reason. Each grid and coverage cluster's
+spare flip-flop goes to the clock gate output of the nearest gated ``clk``
+register instead, so the tree builder makes it a sink of a leaf behind that
+unit's clock gate, as nearly every register of the design is. With all 46
+spare flip-flops on the ungated root, the tree stage built about 250 more
+buffers, because the scattered sinks joined the root's own clusters. The spare
+check fails a control cluster's flip-flop that is clocked through a gate, and
+the spare table's ``clock_gate`` column gives each flip-flop's gates. Its scan
+input and output are
 connected by the restitch along the clock tree (section Scan), which places it
 on a ``clk`` chain like any other scan flip-flop and keeps the chains
 balanced. A spare flip-flop that is brought into use is therefore already
 scanned. No spare is on ``pclk``.
 
-A spare flip-flop draws clock power only while its gate is enabled.
+A spare flip-flop of a grid or coverage cluster draws clock power only while
+its gate is enabled; the 15 of the control clusters draw it in every cycle.
 All spare cells together drew 0.012 mW on the throughput workload at TT in
 record run r9, 0.011 mW of it in the spare flip-flops.
 

@@ -85,8 +85,9 @@ set macro_clock_gate ICGx5_ASAP7_75t_R
 # repair
 set setup_margin 15
 set hold_margin 5
-# extraction took up to 14 ps of hold from the sram inputs after global routing, so routing repairs with more
-set route_hold_margin 15
+# extraction took up to 14 ps of hold from the sram inputs after global routing, which the routed repairs mend where
+# it misses; a larger margin here padded the input ports, whose setup at 625 ps has no room for it
+set route_hold_margin 5
 # percent of the slew and load limits kept in hand from global routing on
 set route_slew_margin 10
 # the routed-database repairs time what sign-off extracts; functional hold is only mended where it misses, while
