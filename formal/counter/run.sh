@@ -15,7 +15,8 @@ sed "s|^rtl/oatmeal_counter.sv$|$output/input/oatmeal_counter.sv|" formal/counte
 grep -qx "$output/input/oatmeal_counter.sv" "$output/input/counter.sby" || { echo "COUNTER PROOF FAIL: counter source not replaced"; exit 1; }
 
 status=0
-sby -f --prefix "$output/counter" "$output/input/counter.sby" > "$output/sby.log" 2>&1 || status=$?
+# sby once hung after the planted fault's prove task failed, with its cover task never started; a time-out fails
+timeout 300 sby -f --prefix "$output/counter" "$output/input/counter.sby" > "$output/sby.log" 2>&1 || status=$?
 grep -E 'DONE \(' "$output/sby.log" || true
 passed=$(grep -c 'DONE (PASS, rc=0)' "$output/sby.log" || true)
 if [ "$status" -ne 0 ] || [ "$passed" -ne 2 ]; then

@@ -19,7 +19,8 @@ sed "s|^rtl/oatmeal_intake.sv$|$output/input/oatmeal_intake.sv|" formal/intake/i
 grep -qx "$output/input/oatmeal_intake.sv" "$output/input/intake.sby" || { echo "INTAKE PROOF FAIL: intake source not replaced"; exit 1; }
 
 status=0
-sby -f -j 2 --prefix "$output/intake" "$output/input/intake.sby" > "$output/sby.log" 2>&1 || status=$?
+# a time-out fails, as any other unfinished run
+timeout 300 sby -f -j 2 --prefix "$output/intake" "$output/input/intake.sby" > "$output/sby.log" 2>&1 || status=$?
 grep -E 'DONE \(' "$output/sby.log" || true
 passed=$(grep -c 'DONE (PASS, rc=0)' "$output/sby.log" || true)
 if [ "$status" -ne 0 ] || [ "$passed" -ne 2 ]; then
