@@ -544,6 +544,84 @@ given.
      - 75,938 cells with 966 spares, 12 in use, 12,467 um2; SIGNOFF PASS
        for both configurations
 
+   * - a1
+     - release 1.5, first layout at 625 ps: ECO 2 in the RTL, synthesis and
+       flow with the 1.6 GHz constraints, release 1.3's settings
+     - final
+     - -12.7 (threshold stage), -12.7 before it
+     - -6,535
+     - +11.4
+     - not read
+     - 0
+     - 78,931 cells with spares; carry-propagate add -12.7 behind a 39 ps hold
+       buffer and 33 ps of skew between gated branches
+   * - a2
+     - a1 with 15 ps of setup margin before routing, control clusters' spare
+       flip-flops on the ungated clk net
+     - final
+     - -24.6
+     - -14,458
+     - +13.8
+     - not read
+     - 0
+     - 77,922 cells; the intake's entry gate -11.4 from patch_tvalid through
+       four cells (flow timer, extracted, no port margin)
+   * - a3
+     - a2 with ``entry_open`` decoded a cycle ahead in the intake
+     - routed repairs (threshold stage stopped on a port in a failing path)
+     - -16.1 (with the 12 ps port margin)
+     - -65
+     - +12.0
+     - not read
+     - 0
+     - 78,262 cells; the pool's output gate -9.3 from score_tready, the
+       intake's ``entry_open`` -3.3
+   * - a4
+     - a3 with both outcomes of a push formed from registers, port-fed clock
+       gates on SLVT, the threshold stage mended
+     - final
+     - +5.0; +0.7 (sign-off, 1.6 GHz), +49.1 (sign-off, 1.485 GHz)
+     - 0
+     - +12.8 (sign-off, FF)
+     - not read
+     - 0
+     - 78,487 cells; logic and clock 17.83 mW at 1.6 GHz and 17.07 mW at
+       1.485 GHz; the worst path at sign-off patch_tdata[102] into the skid
+       buffer behind a 25 ps hold buffer; coverage clusters' flip-flops
+       ungated too
+   * - a5
+     - a4 with the coverage clusters' spare flip-flops gated again
+     - final
+     - -5.3 (with the 12 ps port margin)
+     - -747
+     - +13.3
+     - not read
+     - 0
+     - 79,058 cells; every class positive without the port margin (input
+       ports +9.1)
+   * - a6
+     - a5 with 5 ps of hold margin at global routing, not 15; the layout of
+       ``a2b11fb`` and the release
+     - final
+     - +0.7 (with the 12 ps port margin); +3.7 (sign-off, 1.6 GHz)
+     - 0
+     - +7.3; +4.9 (sign-off, FF)
+     - 1 gcell edge, with free tracks
+     - 0
+     - 78,651 cells with spares, 24,353 um2 (flow); logic and clock 17.44
+       mW at 1.6 GHz
+   * - a7
+     - a6 with a 24 ps port margin; then the threshold stage with a limit of
+       its own for each end (not taken)
+     - final
+     - -11.3 (with the 24 ps port margin); the SRAM address path from
+       ``u_regs.host_write`` -3.8 without it
+     - -4,848
+     - +7.3
+     - not read
+     - 0
+     - 78,650 cells; the port margin could not be met, and the threshold stage
+       then let every end fall to the worst one
 Runs t7 to t14 began from r7's placement, which the flow rebuilds unchanged
 up to the clock tree. Before them, trees were built on the same placement and
 judged at the tree stage alone, without routing:
