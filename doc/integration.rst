@@ -17,13 +17,16 @@ specification*, section Output pool), as metal-only ECO 2 on release 1.3's
 layout, and from release 1.5 the bit is in the RTL. With the bit at 0, its
 reset value, the function is release 1.3's.
 
-Figures come from run r9 of release 1.3 where the ECO changes nothing, and
-from run r11, the whole sign-off of the ECO layout with its record written
-(``signoff run signoff/oatmeal_vqa_eco2.toml --record``), where it does:
-logic and clock power 16.483 mW on the workload at TT (16.48 mW in r9), the
-spare cells 0.0129 mW (0.0118), setup and hold +7.4 and +12.4 ps, register
-clock skew 26.4 ps. Both runs are recorded in ``runs/release_1_3.rst`` and
-``runs/release_1_4.rst``.
+Figures come from record run r13, the whole sign-off of this layout in both
+configurations with its record written
+(``make signoff SIGNOFF_FLAGS=--record``). Where a figure depends on the clock
+period, it is given for each grade. Logic and clock power on the workload at
+TT is 16.709 mW at 1.485 GHz and 17.435 mW at 1.6 GHz, and the spare cells
+draw 0.0376 and 0.0401 mW of it. The worst setup slack is +52.1 ps at
+1.485 GHz and +3.7 ps at 1.6 GHz, and the worst hold slack +4.9 ps at both.
+Register clock skew on ``clk`` is 30.6 ps, which is over the specification's
+tree target of 30 ps and remains open (section `Clock tree`_). The run is
+recorded in ``runs/release_1_5.rst``.
 
 Releases 1.1 (commit ``37cd430``), 1.2 (commit ``21f81ea``), 1.3 (commit
 ``db31390``) and 1.4 (commit ``2a307d9``) came before it. Release 1.2 was
@@ -202,79 +205,109 @@ listed in the sign-off configuration.
    :header-rows: 1
 
    * - Rail
+     - Grade, power of each SRAM
      - Static drop
      - Share of the 3%
      - Worst point
    * - ``VDD``
-     - 7.98 mV (1.14%)
+     - 1.485 GHz, 3.0 mW
+     - 7.95 mV (1.14%)
      - 38%
      - weight memory bank 2
+   * - ``VDD``
+     - 1.6 GHz, 3.24 mW
+     - 8.50 mV (1.21%)
+     - 40%
+     - weight memory bank 2
    * - ``VSS``
-     - 7.43 mV (1.06%)
-     - 35%
-     - the result ring macro
+     - 1.485 GHz, 3.0 mW
+     - 7.55 mV (1.08%)
+     - 36%
+     - a ``clk`` leaf buffer in the northwest leg (x 49.4, y 154.4 um)
+   * - ``VSS``
+     - 1.6 GHz, 3.24 mW
+     - 8.11 mV (1.16%)
+     - 39%
+     - the same leaf buffer
 
-These are results of run r9 at the typical corner (0.70 V), and they rest on
-the SRAM estimate given under `Known limitations`_. A chip that feeds the
-straps more coarsely than assumed here must analyse the block's drop again
-with its own source points.
+These are results of record run r13 at the typical corner (0.70 V), each grade
+with its own workload power, and they rest on the SRAM estimate given under
+`Known limitations`_. A chip that feeds the straps more coarsely than assumed
+here must analyse the block's drop again with its own source points.
 
 Power
 -----
 
 Power is that of the final netlist with its extracted parasitics on the
-testbench's throughput workload (the ``workload`` run, 94.9 us), at the
-typical corner and 1.485 GHz, from run r9:
+testbench's throughput workload at the typical corner, from record run r13.
+The ``workload`` run lasts 94.9 us at 1.485 GHz and 92.0 us at 1.6 GHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW)
-   * - 15 SRAM macros, 3 mW each added to their Liberty power
-     - 50.07
+     - 1.485 GHz (mW)
+     - 1.6 GHz (mW)
+   * - 15 SRAM macros, 3 mW (1.485 GHz) or 3.24 mW (1.6 GHz) each added to
+       their Liberty power
+     - 50.06
+     - 53.77
    * - clock tree and clock gates
-     - 4.76
+     - 5.00
+     - 5.27
    * - registers
-     - 7.71
+     - 7.81
+     - 8.14
    * - combinational logic
-     - 4.01
+     - 3.90
+     - 4.02
    * - total
-     - 66.55
+     - 66.77
+     - 71.21
 
-The standard cells alone draw 16.48 mW, about 1.32 W per mm2 of their own
-area. ``scripts/power_groups.tcl`` sums sign-off's power of each cell by unit
-and by kind into ``runs/power_groups.csv``:
+The standard cells alone draw 16.71 mW at 1.485 GHz and 17.44 mW at 1.6 GHz,
+about 1.32 and 1.38 W per mm2 of their own area. ``scripts/power_groups.tcl``
+sums sign-off's power of each cell by unit and by kind into
+``runs/power_groups.csv`` (1.485 GHz) and ``runs/power_groups_1600.csv``
+(1.6 GHz):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Cells
-     - Power (mW)
+     - 1.485 GHz (mW)
+     - 1.6 GHz (mW)
    * - array (``u_array``)
-     - 33,434
-     - 10.55
+     - 35,787
+     - 11.01
+     - 11.40
    * - top level, mostly the clock trunk
-     - 797
-     - 1.80
+     - 780
+     - 1.77
+     - 1.90
    * - activation feeder (``u_act_feed``)
-     - 6,057
-     - 1.16
+     - 5,922
+     - 1.17
+     - 1.22
    * - requantizer (``u_requant``)
-     - 18,293
+     - 18,269
      - 0.61
+     - 0.64
    * - the other ten units
-     - 16,391
-     - 2.33
+     - 16,927
+     - 2.11
+     - 2.24
    * - spare cells
      - 966
-     - 0.01
+     - 0.04
+     - 0.04
 
 A cell added by the flow counts in the unit whose cells it drives, and the
-spare cells are counted apart from the units. The clock network (781
-``clk`` and 25 ``pclk`` buffers, 308 clock gates) draws 4.76 mW of these
-16.48 mW, and the 3,133 hold buffers draw 0.06 mW.
+spare cells are counted apart from the units. The clock network (1,026
+``clk`` and 29 ``pclk`` buffers, 308 clock gates) draws 5.00 mW of the
+16.71 mW at 1.485 GHz and 5.27 mW of the 17.44 mW at 1.6 GHz, and the 4,543
+hold buffers draw 0.09 mW at either grade.
 
 Clocks
 ======
@@ -322,36 +355,44 @@ delays. At zero slew on the clock port they are, in the views run:
 The upper end of each range is the largest insertion at that corner. The
 chip's clock tree must balance its own sinks against these figures.
 
-These are the views of release 1.3's layout (run r10, and r12 again). The views
-of the release 1.4 ECO layout (``make eco-views`` in run r12) give 2 to 10 ps
-more: ``clk`` 295 to 411, 210 to 298 and 160 to 234 ps and ``pclk`` 202 to
-218, 142 to 153 and 108 to 116 ps at SS, TT and FF. Sign-off read the same
-clock arrivals on both layouts, and the cause of the difference in the models
-was not found, so the release 1.3 figures above are the better estimate of
-the clock's arrival in either layout.
+These figures are not yet those of release 1.5. They come from the views of
+release 1.3's layout (run r10, and r12 again), and the views of the release
+1.5 layout are built by its release run. The release 1.5 tree arrives later
+than release 1.3's. In ``runs/clock_tree.csv`` the mean insertion of its gated
+``clk`` registers is 23.5 ps later at SS and 9.0 ps later at FF, and that of
+its ``pclk`` registers 13.8 ps earlier at SS, so the ``clk`` figures above
+understate the insertion of this layout. The views of the release 1.4 ECO
+layout (``make eco-views`` in run r12) gave 2 to 10 ps more than release
+1.3's, although sign-off read the same clock arrivals on both layouts, and the
+cause of that difference was not found.
 
 Clock tree
 ----------
 
-The ``clk`` tree is built of 781 buffers (313 ``BUFx12f``, 431 ``BUFx8``
-and 37 ``BUFx4``, no inverters) on M4 to M7, with M5 preferred. Every buffer
-is RVT except 20 (3 ``BUFx12f`` and 17 ``BUFx8``), which the flow's routed
-ECO stage moves to LVT, in the same footprint, to trim the register skew,
-together with four clock gates that drive their registers themselves. Most
-leaf clusters are driven by a ``BUFx8``, aimed at a register clock slew of
-75 ps at the slow corner (46.5 ps at the largest clock pin at TT). Each
-processing element's two clock gates stand side by side on one leaf. The tree
-drives 292 clock gates, the 15 SRAM clock gates and 837 ungated registers.
-The 292 gates drive the other 16,025 registers, the 46 spare flip-flops among
-them, and each SRAM clock gate drives its macro's clock pin. Every register
-sits 5 to 8 buffers below the port. The SRAM clock pins are held off the tree
-while it is built and are then joined to their gates, so the tree balances
-each SRAM's clock gate with the registers and the gate's own delay falls on
-the SRAM. The ``pclk`` tree has 25 buffers and 5 levels to its 93 registers.
+The ``clk`` tree is built of 1,026 buffers (355 ``BUFx12f``, 655 ``BUFx8`` and
+16 ``BUFx4``, no inverters) on M4 to M7, with M5 preferred. Every buffer is
+RVT except 40 (6 ``BUFx12f``, 33 ``BUFx8`` and 1 ``BUFx4``), which the flow's
+routed ECO stage moves to LVT, in the same footprint, to trim the register
+skew, together with one clock gate that drives its registers itself. The clock
+gates whose enable comes from an input port are SLVT, for setup: the intake's
+two entry gates and the pool's output gate on ``clk``, and the APB bridge's
+hold gate on ``pclk``. Most leaf clusters are driven by a ``BUFx8``, aimed at
+a register clock slew of 75 ps at the slow corner (48.1 ps at the largest
+clock pin at TT). Each processing element's two clock gates stand side by side
+on one leaf. The tree drives 292 clock gates, the 15 SRAM clock gates and 864
+ungated registers, the 15 spare flip-flops of the control clusters among them.
+The 292 gates drive the other 16,011 registers, the 31 other spare flip-flops
+among them, and each SRAM clock gate drives its macro's clock pin. Every
+register sits 5 to 7 buffers below the port. The SRAM clock pins are held off
+the tree while it is built and are then joined to their gates, so the tree
+balances each SRAM's clock gate with the registers and the gate's own delay
+falls on the SRAM. The ``pclk`` tree has 29 buffers and 5 to 6 levels to its
+93 registers.
 
 Insertion from the clock port at each kind of sink, from
 ``runs/clock_tree.csv`` (written by ``scripts/clock_tree.tcl`` on the final
-database with run r9's parasitics, late arrivals with the 5% derate):
+database with the parasitics of record run r13, late arrivals with the 5%
+derate):
 
 .. list-table::
    :header-rows: 1
@@ -361,36 +402,41 @@ database with run r9's parasitics, late arrivals with the 5% derate):
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``clk``, ungated registers
-     - 837
-     - 354.1 / 363.3 / 372.5
-     - 187.4 / 195.2 / 209.6
+     - 864
+     - 366.5 / 376.1 / 394.8
+     - 188.5 / 198.0 / 213.1
    * - ``clk``, clock-gate clock pins
      - 292
-     - 162.7 / 272.3 / 334.0
-     - 87.4 / 148.7 / 183.7
+     - 209.5 / 289.8 / 355.7
+     - 109.5 / 155.2 / 190.8
    * - ``clk``, registers behind clock gates
-     - 16,025
-     - 347.1 / 362.4 / 374.6
-     - 181.5 / 195.5 / 208.6
+     - 16,011
+     - 369.3 / 385.9 / 397.5
+     - 194.3 / 204.5 / 218.1
    * - ``clk``, SRAM clock gates
      - 15
-     - 321.7 / 346.1 / 370.2
-     - 178.6 / 194.5 / 211.8
+     - 354.2 / 366.2 / 394.3
+     - 193.8 / 199.6 / 212.7
    * - ``clk``, SRAM clock pins
      - 15
-     - 391.7 / 418.8 / 443.8
-     - 211.7 / 229.0 / 246.9
+     - 428.0 / 442.7 / 470.4
+     - 228.8 / 235.9 / 248.7
    * - ``pclk``, all registers
      - 93
-     - 239.7 / 247.0 / 250.4
-     - 124.3 / 127.7 / 129.7
+     - 231.0 / 233.2 / 234.1
+     - 121.8 / 126.2 / 129.1
 
-The registers of ``clk`` lie within 27.5 ps of each other at SS in this
-table, and sign-off gives their skew as 26.4 ps, within the tree's bound of
-30 ps (*oatmeal-VQA specification*, section Clock tree). The SRAM clock pins
-arrive about 56 ps after the registers. That gives the paths into the SRAMs
-as much more setup time and takes it from the read data, and the hold repair
-at the SRAM inputs adds delay to make up for it.
+The registers of ``clk`` lie within 31.0 ps of each other at SS in this table,
+and sign-off gives their skew as 30.6 ps. That is over the specification's
+tree target of 30 ps (*oatmeal-VQA specification*, section Clock tree), and
+the target is open in this release. The routed ECO stage's skew trim stopped
+at its limit of 40 rounds at 30.5 ps in the flow's timer. Trials with more
+rounds reached 27.0 ps but lost 3 to 7 ps of setup, so they were not taken.
+Sign-off times the block with the tree's own arrivals, so its slacks at both
+grades include this skew. The SRAM clock pins arrive about 57 ps after the
+registers. That gives the paths into the SRAMs as much more setup time and
+takes it from the read data, and the hold repair at the SRAM inputs adds delay
+to make up for it.
 
 Resets
 ======
@@ -515,7 +561,7 @@ and ``scan_en`` at 1. The test pins are:
 
 Each clock shifts its own chains, and no chain mixes them. ``scan_out`` is
 gated by ``scan_mode`` and is 0 in ``func``. There is no at-speed capture
-mode. Chain lengths of the final layout in run r9:
+mode. Chain lengths of the final layout in record run r13:
 
 .. list-table::
    :header-rows: 1
@@ -523,29 +569,27 @@ mode. Chain lengths of the final layout in run r9:
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 3 and 11
+   * - 0 to 14
      - ``clk``
-     - 1,125 each
-   * - the other thirteen of 0 to 14
-     - ``clk``
-     - 1,124 each (16,862 in all on ``clk``, the 46 spare flip-flops among
+     - 1,125 each (16,875 in all on ``clk``, the 46 spare flip-flops among
        them)
    * - 15
      - ``pclk``
      - 93
 
-The chains are stitched again once the clock tree is built, leaf by leaf
-along the tree, so that neighbours on a chain share a clock buffer. The 51
-cloned copies of the array's wave and drain-select registers are scan
-flip-flops on the chains like any other. The hand-off holds no test patterns.
+The chains are stitched again once the clock tree is built, leaf by leaf along
+the tree, so that neighbours on a chain share a clock buffer. The 61 register
+clones (60 of the array's wave and drain-select registers and one of a row
+bias register) are scan flip-flops on the chains like any other. The hand-off
+holds no test patterns.
 
 Cells
 =====
 
-Synthesis gives 67,635 cells, the 15 SRAMs included, and the final database
-of run r9 holds 75,953 without filler, decap and tap cells (75,938 standard
-cells, 966 of them spare cells). ``scripts/cell_origin.tcl`` compares the
-netlist with the database of each flow stage and writes
+Synthesis gives 68,932 cells, the 15 SRAMs included, and the final database of
+record run r13 holds 78,666 without filler, decap and tap cells (78,651
+standard cells, 966 of them spare cells). ``scripts/cell_origin.tcl`` compares
+the netlist with the database of each flow stage and writes
 ``runs/cells_added.csv``, from which the table is taken, and the figures of
 the final layout in ``runs/cell_figures.csv``.
 
@@ -556,7 +600,7 @@ the final layout in ``runs/cell_figures.csv``.
      - Added
      - Removed
      - Stages
-   * - scan flip-flop swap (16,858 flip-flops, none added)
+   * - scan flip-flop swap (16,861 flip-flops, none added)
      - 0
      - 0
      - floorplan
@@ -564,34 +608,34 @@ the final layout in ``runs/cell_figures.csv``.
      - 966
      - 0
      - spare stage
-   * - register clones (51 flip-flops, 30 inverters)
-     - 81
+   * - register clones (61 flip-flops, 46 inverters)
+     - 107
      - 0
      - clone step
    * - clock tree
-     - 806
+     - 1,055
      - 0
      - clock tree
    * - hold repair in ``func``
-     - 2,767
+     - 4,055
      - 0
-     - clock tree (941), global route (1,808), others (18)
+     - clock tree (1,828), global route (2,188), others (39)
    * - hold repair in ``shift``
-     - 366
+     - 488
      - 0
-     - shift hold (95), shift ECO (271)
+     - shift hold (122), shift ECO (366)
    * - slew and load repair
-     - 4,169
-     - 1,159
-     - global placement (3,928), clone step (222), others (19)
+     - 3,942
+     - 1,307
+     - global placement (3,675), clone step (237), others (30)
    * - port buffers
-     - 230
-     - 2
+     - 222
+     - 1
      - global placement
    * - setup repair
-     - 1,185
-     - 118
-     - repair (364), clock tree (719), clone step (102)
+     - 1,325
+     - 224
+     - repair (760), clock tree (202), clone step (363)
    * - tie cells
      - 2
      - 0
@@ -602,15 +646,17 @@ the final layout in ``runs/cell_figures.csv``.
      - scan stitching
    * - synthesized cells removed by repair
      - 0
-     - 991
+     - 912
      -
 
-The threshold stage changes no cell count: it gave 8,939 cells a higher
-threshold voltage. Of the hold buffers, 280 drive only scan inputs, because
-the chains are stitched along the clock tree once it is built. The flow
-frees the delay cells only inside hold repair, so no other repair places one
-(``delay_cells_placed_by_other_repair`` is 0). Hold repair also resized 93
-port buffers and rebuffers into delay cells where that mended a hold miss.
+The threshold stage changes no cell count: it gave 13,164 cells a higher
+threshold voltage. Of the 4,543 hold buffers, 55 drive only scan inputs,
+because the chains are stitched along the clock tree once it is built. The
+flow frees the delay cells only inside hold repair, but the setup repair of
+the clock tree stage placed one all the same, ``rebuffer7173`` as an
+``HB2xp67`` (``delay_cells_placed_by_other_repair`` is 1). Hold repair also
+resized 73 port buffers and rebuffers into delay cells where that mended a
+hold miss.
 
 Apart from the 46 spare flip-flops, whose data input is tied low (section
 `Spare cells`_), two flip-flops keep a constant data input. Synthesis keeps
@@ -626,8 +672,8 @@ comparison:
 Spare cells
 ===========
 
-Release 1.3 holds 46 clusters of 21 spare cells, 966 cells in all (1.27% of
-the 75,938 placed standard cells), each cluster on 2.04 um2. Of the clusters,
+Release 1.5 holds 46 clusters of 21 spare cells, 966 cells in all (1.23% of
+the 78,651 placed standard cells), each cluster on 2.04 um2. Of the clusters,
 29 stand on the grid over the standard-cell area of the L, 15 beside the
 control logic and 2 where logic would otherwise be out of reach. The control
 clusters are 9 at the pool's control registers in the southeast leg and 2
@@ -643,8 +689,8 @@ final database and netlist:
   by kind, tie cells, and the flip-flop's clock leaf, clock gate and place on
   its chain.
 * ``runs/spare_reach.csv`` gives the distance from the logic cells outside
-  the SRAM channels to the nearest spare (worst 23.62 um against 25 um, over
-  65,834 cells), the spares by kind near the pool's control registers against
+  the SRAM channels to the nearest spare (worst 24.11 um against 25 um, over
+  68,840 cells), the spares by kind near the pool's control registers against
   what they must hold (each kind exceeds its need), and the spares by kind
   within reach of each unit.
 
@@ -652,19 +698,24 @@ In the netlist the spares are ordinary cells named ``spareN_KIND_INDEX``.
 Every input of a spare gate is driven by a ``TIEHIx1`` or ``TIELOx1`` of its
 cluster, and every output of a spare gate is unconnected. A chip-level lint or
 netlist check will report these open outputs and tied inputs, and they are
-intended. Each spare flip-flop (``SDFHx1``) has its data input tied low, its
-clock on a leaf of the ``clk`` tree behind the clock gate of the nearest gated
-register, and its scan pins on a ``clk`` chain, so the chain lengths under
-`Scan`_ include it. In a capture cycle a spare flip-flop whose clock gate is
-open takes 0, and otherwise it keeps its value.
+intended. Each spare flip-flop (``SDFHx1``) has its data input tied low and
+its scan pins on a ``clk`` chain, so the chain lengths under `Scan`_ include
+it. The flip-flops of the 15 control clusters are clocked from ungated leaves
+of the ``clk`` tree (``ungated`` in the ``clock_gate`` column of
+``runs/spare_cells.csv``), and those of the 29 grid and 2 coverage clusters
+from a leaf behind the clock gate of the nearest gated register. In a capture
+cycle an ungated spare flip-flop takes 0. A gated one takes 0 when its clock
+gate is open, and otherwise it keeps its value.
 
-In run r9 the spare cells drew 0.0118 mW in all on the throughput workload at
-TT, 0.0010 mW of it leakage, and this is included in the 16.48 mW of the
-standard cells under `Power`_. The 46 spare flip-flops drew 0.0108 mW, nearly
-all of it clock power, which each draws only while the unit clock gate in
-front of it is enabled. The gates and ties drew 0.0009 mW, all of it leakage.
-``runs/power_groups.csv`` gives the spares' own power in rows of their own,
-apart from the units.
+In record run r13 the spare cells drew 0.0376 mW in all on the throughput
+workload at TT at 1.485 GHz and 0.0401 mW at 1.6 GHz, 0.0010 mW of it
+leakage, and this is included in the standard cells' power under `Power`_.
+The 46 spare flip-flops drew 0.0368 and 0.0392 mW, nearly all of it clock
+power. The 15 on ungated leaves draw it in every cycle (0.0283 and
+0.0305 mW), and each of the other 31 only while the unit clock gate in front
+of it is enabled. The gates and ties drew 0.0009 mW, all of it leakage.
+``runs/power_groups.csv`` and ``runs/power_groups_1600.csv`` give the spares'
+own power in rows of their own, apart from the units.
 
 A metal-only change on this layout is made with these spares and leaves
 every cell in its place. The LEF abstract, pins, supply straps and outline
@@ -760,10 +811,12 @@ check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
 
 Each check was seen to fail on a damaged copy of its view, and the
 constraint checks also on a 1.6 GHz file replaced by the 1.485 GHz one and on
-a missing file. In the views run of release run r10 every check passed, and
-the port check compared 1,992 finite port slacks in both modes at every
-corner, with a largest difference of 0.0010 ps. In release run r12 the views
-of the ECO layout passed every check as well, with a largest difference of
+a missing file. The figures that follow are release 1.3's and 1.4's, since the
+views of the release 1.5 layout are built by its release run. In the views run
+of release run r10 on release 1.3's layout every check passed, and the port
+check compared 1,992 finite port slacks in both modes at every corner, with a
+largest difference of 0.0010 ps. In release run r12 the views of the release
+1.4 ECO layout passed every check as well, with a largest difference of
 0.0020 ps over the same 1,992 slacks.
 
 Each timing model comes from a session with only its own corner's cell
@@ -842,7 +895,7 @@ Known limitations
   notch pins through their obstruction cuts is untried.
 * No chip-level timing with these models, or flat with the netlist and SPEF,
   has been run. The timing models cover ``func`` only.
-* The array has 8 columns. The synthesized size (67,635 cells) is below
+* The array has 8 columns. The synthesized size (68,932 cells) is below
   the specification's estimate of about 80,000, because 9 or 10 columns would
   never hold a pixel under tiles that never cross a row.
 * The equivalence of the routed netlist with the RTL assumes a reset of at

@@ -936,8 +936,9 @@ scanned. No spare is on ``pclk``.
 
 A spare flip-flop of a grid or coverage cluster draws clock power only while
 its gate is enabled; the 15 of the control clusters draw it in every cycle.
-All spare cells together drew 0.012 mW on the throughput workload at TT in
-record run r9, 0.011 mW of it in the spare flip-flops.
+All spare cells together drew 0.038 mW on the throughput workload at TT at
+1.485 GHz in record run r13 (0.040 mW at 1.6 GHz), 0.037 mW of it in the spare
+flip-flops.
 
 Protection in the flow
 ----------------------
