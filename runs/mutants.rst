@@ -133,3 +133,15 @@ fails ``apb``, ``core_reset``, ``zero_mean``, ``zero_cycles`` and
 ``core_reset`` and ``reset_sweep``, and the deciding-cycle check fails on a
 pool that sees a CONTROL write in the cycle it is accepted (``make
 eco-decide-check``).
+
+Release 1.5
+-----------
+
+Release 1.5's mutants are drawn from ``rtl/``, which now holds ECO 2 and the
+intake's pre-decoded entry enables. In record run r13 the mutant check caught
+or proved equivalent 27 of 30 and 18 of 20 in each configuration, against
+bars of 26 and 14. The survivors are the same five changes: all 15 (now at
+``rtl/oatmeal_intake.sv`` line 190, after the intake's new lines), 18 and 25
+and control 90 and 110, each answered in its table above. No mutant fell in
+the intake's new lines at the default draw; ``make formal-intake`` covers
+them, seen failing with the two next values of ``entry_open`` swapped.

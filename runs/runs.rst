@@ -622,6 +622,30 @@ given.
      - 0
      - 78,650 cells; the port margin could not be met, and the threshold stage
        then let every end fall to the worst one
+   * - r13
+     - a6's layout, ``make signoff SIGNOFF_FLAGS=--record`` in ``a2b11fb``:
+       both configurations and every project check (``release_1_5.rst``)
+     - final
+     - +3.7 at 625 ps, +52.1 at 673.4 ps (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 1 gcell edge, with free tracks
+     - 0 (sign-off routing and DRC)
+     - 78,651 cells with 966 spares, 12,611 um2; SIGNOFF PASS for both
+       configurations, 28 passed each; logic and clock 16.709 and 17.435 mW
+   * - r14
+     - release 1.5, clean checkout of ``cf771c1``: ``make final`` (r13's
+       layout byte for byte), sign-off of both configurations under the
+       release bars, every project check, and the views (``release_1_5.rst``)
+     - final
+     - +3.7 at 625 ps, +52.1 at 673.4 ps (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - not read
+     - 0 (sign-off routing and DRC)
+     - 78,651 cells with 966 spares, 12,611 um2; SIGNOFF PASS under the
+       release bars for both configurations, record 22 of 22 each
+
 Runs t7 to t14 began from r7's placement, which the flow rebuilds unchanged
 up to the clock tree. Before them, trees were built on the same placement and
 judged at the tree stage alone, without routing:
