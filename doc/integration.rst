@@ -99,8 +99,9 @@ arcs. The model writer takes from the constraints the clocks and their ports,
 the case analysis that holds ``scan_mode`` and ``scan_en`` at 0, the derates,
 the clock uncertainty and the exceptions given with ``-from``, and it sets
 port delays and loads of its own. In a trial on release 1.3's layout, the
-models written from the 1.485 GHz constraints were the same as these at every
-corner, byte for byte.
+models written from the 1.485 GHz constraints were the same as the 1.6 GHz
+ones at every corner, byte for byte; that trial was not repeated on release
+1.5's layout.
 The chip's own clock therefore sets the period at which the block is timed,
 and the grade is chosen by the chip's constraints alone. Each model also
 gives the block's minimum period of ``clk`` and of ``pclk`` at its corner,
@@ -334,37 +335,12 @@ uncertainty is 20 ps and hold uncertainty 8 ps on both clocks.
 
 Each clock has its own tree inside the block, rooted at its port. The timing
 models give the insertion from the port to the registers as clock tree path
-delays. At zero slew on the clock port they are, in the views run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk`` insertion (ps)
-     - ``pclk`` insertion (ps)
-   * - SS
-     - 290 to 402
-     - 199 to 215
-   * - TT
-     - 205 to 289
-     - 140 to 150
-   * - FF
-     - 155 to 225
-     - 106 to 114
-
-The upper end of each range is the largest insertion at that corner. The
-chip's clock tree must balance its own sinks against these figures.
-
-These figures are not yet those of release 1.5. They come from the views of
-release 1.3's layout (run r10, and r12 again), and the views of the release
-1.5 layout are built by its release run. The release 1.5 tree arrives later
-than release 1.3's. In ``runs/clock_tree.csv`` the mean insertion of its gated
-``clk`` registers is 23.5 ps later at SS and 9.0 ps later at FF, and that of
-its ``pclk`` registers 13.8 ps earlier at SS, so the ``clk`` figures above
-understate the insertion of this layout. The views of the release 1.4 ECO
-layout (``make eco-views`` in run r12) gave 2 to 10 ps more than release
-1.3's, although sign-off read the same clock arrivals on both layouts, and the
-cause of that difference was not found.
+delays. In the views of release run r14 the largest ``clk`` insertion is
+413.8 ps at SS, 290.1 ps at TT and 221.4 ps at FF; each model gives the
+whole range for both clocks at its corner. The chip's clock tree must balance
+its own sinks against these figures. Against release 1.3's views (401.8, 288.7
+and 224.7 ps) the largest insertion is 12.0 ps later at SS and 3.3 ps earlier
+at FF.
 
 Clock tree
 ----------
@@ -811,13 +787,9 @@ check's timer sessions in ``build/oatmeal_vqa/views_ports/``.
 
 Each check was seen to fail on a damaged copy of its view, and the
 constraint checks also on a 1.6 GHz file replaced by the 1.485 GHz one and on
-a missing file. The figures that follow are release 1.3's and 1.4's, since the
-views of the release 1.5 layout are built by its release run. In the views run
-of release run r10 on release 1.3's layout every check passed, and the port
-check compared 1,992 finite port slacks in both modes at every corner, with a
-largest difference of 0.0010 ps. In release run r12 the views of the release
-1.4 ECO layout passed every check as well, with a largest difference of
-0.0020 ps over the same 1,992 slacks.
+a missing file. In the views of release run r14 every check passed, and the
+port check compared 3,666 finite port slacks in each grade and mode at every
+corner, with a largest difference of 0.0010 ps.
 
 Each timing model comes from a session with only its own corner's cell
 libraries and parasitics loaded. It is written from the 1.6 GHz ``func``
