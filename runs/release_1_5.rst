@@ -89,7 +89,11 @@ the release's but for the proofs' time-out) with an empty home folder passed
 the free-space check and 19 of 19 steps in 38 minutes 44 seconds with four
 threads, beside r13. The function checks of both grades took 10 minutes 57
 seconds, the flow 9 minutes 21 seconds, and the two grades' early sign-off 11
-minutes 5 seconds.
+minutes 5 seconds. A dry run of ``bfa337a``, whose code is the release's,
+with eight threads on a machine otherwise idle passed 19 of 19 in 29 minutes
+38 seconds: the flow took 7 minutes 25 seconds, the function checks of both
+grades 7 minutes 8 seconds, and the two grades' early sign-off 8 minutes 11
+seconds.
 
 Targets
 -------
@@ -170,8 +174,8 @@ and release run r14, which read the same layout.
    * - CI
      - 21 steps, 21 to 36 min
      - within about 30 min with both configurations' early sign-off
-     - 19 steps, 19 of 19 in 38 min 44 s with four threads beside r13; not met
-       on that run (What failed)
+     - 19 of 19 in 29 min 38 s with eight threads (``bfa337a``); 38 min 44 s
+       with four threads beside r13
 
 Closure at 625 ps
 -----------------
@@ -457,9 +461,9 @@ What failed or went unchecked
   setup guard of its own; this is the first attempt at this target for the
   new layout, so it stays open here rather than in ``signoff/pending``, where
   only a failing sign-off check would go.
-- CI ran in 38 minutes 44 seconds with four threads beside r13, over the
-  aim of about 30 minutes; no run on an idle machine with eight threads was
-  made in this release.
+- CI met the aim of about 30 minutes only just, in 29 minutes 38 seconds
+  with eight threads, and took 38 minutes 44 seconds with four threads beside
+  r13. Running the two early sign-offs side by side was not tried.
 - The input port paths into the skid buffer lead at 1.6 GHz: +3.7 ps at
   sign-off, where the flow's timer on its own extraction read about 20 ps
   more. The routed repairs time port budgets 12 ps tighter. A 24 ps margin

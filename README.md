@@ -70,7 +70,7 @@ layout (sign-off figures unless named):
 | patches per second | 286,846 at 1.485 GHz | 309,059 at 1.6 GHz | 309,059 at 1.6 GHz |
 | spares | 966 in 46 clusters, 12 in use | about as many, reach within 25 um, control flip-flops on ungated leaves | 966 in 46 clusters; reach 24.11 um; 15 control flip-flops ungated |
 | coverage; mutants | 99.25 / 98.43%; 27 of 30, 18 of 20 | the bars; survivors answered | 99.26 / 98.47%; 27 of 30, 18 of 20, the same five survivors |
-| CI | 21 steps, 21 to 36 min | within about 30 min with both grades' early sign-off | 19 steps in 38 min 44 s with four threads beside r13 (open below) |
+| CI | 21 steps, 21 to 36 min | within about 30 min with both grades' early sign-off | 19 of 19 in 29 min 38 s with eight threads on `bfa337a`; 38 min 44 s with four threads beside r13 |
 
 The specification's targets on the release 1.5 layout (r13):
 
@@ -129,9 +129,10 @@ Open:
 - Hold is +4.9 ps at FF on the APB write data into the bridge, thinner than
   release 1.4's +12.4 ps, since global routing repairs hold with 5 ps of
   margin (was 15).
-- CI takes 38 min 44 s with four threads beside a record run: the function
-  checks of both grades (10 min 57 s), the flow (9 min 21 s) and the two grades' early
-  sign-off (11 min 5 s) take most of it. No run on an idle machine was made.
+- CI passed 19 of 19 in 29 min 38 s with eight threads on `bfa337a`, at
+  the edge of the 30-minute aim: the flow (7 min 25 s), the function checks
+  of both grades (7 min 8 s) and the two grades' early sign-off (8 min 11 s)
+  take most of it. With four threads beside a record run it took 38 min 44 s.
 - The block is smaller than the specification's estimate of about 80,000
   cells: 68,917 synthesized at `COLUMNS` = 8 (`runs/synthesis_first.rst`).
 - SRAM timing and power rest on the kit's typical-only views and the 3 mW
