@@ -423,7 +423,8 @@ inside the block. The reset rules are given in *oatmeal-VQA interface*,
 section Resets. In short, each reset must be held low for at least 100 ns with
 both clocks running, and after ``rst_n`` rises the patch stream accepts beats
 within 8 ``clk`` cycles and APB transfers reach the registers within 8 ``pclk``
-cycles. A scan shift must be followed by a core reset before functional use.
+cycles. A scan shift overwrites every SRAM, the weight memory included, so it
+must be followed by a core reset and the weights must be written again.
 
 Either reset may be used alone:
 
@@ -537,7 +538,9 @@ and ``scan_en`` at 1. The test pins are:
 
 Each clock shifts its own chains, and no chain mixes them. ``scan_out`` is
 gated by ``scan_mode`` and is 0 in ``func``. There is no at-speed capture
-mode. Chain lengths of the final layout in record run r13:
+mode. After a shift the block needs a core reset and its weights again
+(*oatmeal-VQA interface*, section Resets). Chain lengths of the final layout
+in record run r13:
 
 .. list-table::
    :header-rows: 1

@@ -142,13 +142,18 @@ the last pixel beat and on no other.
 
 The beat after one that carries ``patch_tlast`` is always taken as a header, and
 so is the first beat after a core reset. A packet is queued only if
-``patch_tlast`` arrives on exactly its 65th beat. Otherwise every beat through
-the next ``patch_tlast`` is discarded and DROPS counts one. A core reset during
+``patch_tlast`` arrives on exactly its 65th beat. Otherwise DROPS counts one
+when the packet is found malformed, at a ``patch_tlast`` before the 65th beat or
+at a 65th beat without ``patch_tlast``, and every beat through the next
+``patch_tlast`` is discarded. A core reset during
 a packet therefore loses at most that packet and the next, and the stream is
 aligned again after the next ``patch_tlast``.
 
-``patch_tready`` is 0 while the core domain is in reset and while the queue and
-skid buffer are full. A queued patch is scored when the sequencer reaches it,
+``patch_tready`` is 0 while the core domain is in reset, while the queue and
+skid buffer are full, and for a few cycles while the activation feeder reads the
+queue. The parser waits during those reads (see Requests that meet), so the
+two-entry skid buffer can fill while the queue still has room. No beat is lost.
+A queued patch is scored when the sequencer reaches it,
 in arrival order.
 
 Score stream
@@ -172,7 +177,7 @@ scored, in order.
        saliency, or unweighted when ZERO is set, and 0 when FRAMES is 0
    * - 55:48
      - FRAMES
-     - number of frames whose results were used
+     - number of kept groups (runs of consecutive kept results of one frame)
    * - 56
      - CUT
      - the window was cut to the whole frames among the newest 128 results
@@ -218,8 +223,11 @@ through the APB bridge. Bits not listed read 0 and ignore writes.
      - RO
      - 0x0000_0006
      - ``[0]`` BUSY (a patch is being scored), ``[1]`` IDLE (RUN and BUSY are 0),
-       ``[2]`` QUEUE_EMPTY, ``[3]`` QUEUE_FULL, ``[11:8]`` patches queued,
-       ``[14:12]`` scores waiting in the FIFO
+       ``[2]`` QUEUE_EMPTY, ``[3]`` QUEUE_FULL (8 patches queued),
+       ``[11:8]`` patches queued, ``[14:12]`` scores waiting in the FIFO.
+       A patch is queued from its complete packet until the sequencer releases
+       it after its last queue read (*oatmeal-VQA specification*, section
+       Patch start and end)
    * - 0x00C
      - WINDOW
      - RW
@@ -272,16 +280,17 @@ A read of WDATA_HI returns the last value written to it.
 APB transfers
 =============
 
-The completer follows APB3. ``apb_pready`` is held low for a few ``pclk`` cycles
-while a transfer crosses into the core domain and back. ``apb_prdata`` changes
-only in the cycle in which ``apb_pready`` is high, and holds its value between
-transfers. A transfer completes
+The completer follows APB3. ``apb_pready`` is held low for at most eight
+``pclk`` cycles of the access phase while a transfer crosses into the core
+domain and back. ``apb_prdata`` changes only in the cycle in which
+``apb_pready`` is high, and holds its value between transfers. ``presetn``
+clears it to 0. A transfer completes
 with ``apb_pslverr`` high and has no effect when:
 
 * its address is not in the register map,
 * it writes a read-only register,
 * it writes LAYERS, WDATA_HI or a descriptor while IDLE is 0,
-* it writes LAYERS with 0 or a value above 8,
+* it writes LAYERS with a 32-bit value of 0 or above 8,
 * the core domain is in reset (a read then returns 0).
 
 Requests that meet
@@ -332,8 +341,9 @@ Requests that meet
 Resets
 ======
 
-Both resets are asynchronous at the ports and must be held low for at least
-100 ns with both clocks running. Both may be asserted in any cycle.
+Both clocks run continuously in ``func``. Both resets are asynchronous at the
+ports and must be held low for at least 100 ns with both clocks running. Both
+may be asserted in any cycle.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +354,9 @@ Both resets are asynchronous at the ports and must be held low for at least
      - Every core register returns to its reset value: CONTROL, LAYERS,
        descriptors, counters, the queue (emptied), the ring (emptied), the score
        FIFO (emptied) and any patch in progress. The weight memory keeps its
-       contents. ``patch_tready`` and ``score_tvalid`` are 0 until the reset ends.
+       contents. ``patch_tready`` and ``score_tvalid`` are 0 from the fifth
+       ``clk`` edge after ``rst_n`` falls until the reset ends, and a beat or a
+       word can still pass at that edge.
        Each APB transfer while the core domain is in reset completes with
        ``apb_pslverr`` and has no effect. A transfer in progress when the reset
        arrives either completes normally or with ``apb_pslverr`` and no effect.
@@ -360,4 +372,12 @@ Both resets are asynchronous at the ports and must be held low for at least
 
 After ``rst_n`` rises, the patch stream accepts beats within 8 ``clk`` cycles and
 APB transfers reach the core registers within 8 ``pclk`` cycles. A transfer
-that starts earlier completes with ``apb_pslverr`` and has no effect.
+that starts within those 8 cycles is either refused with ``apb_pslverr`` and no
+effect or performed, and once one is performed every later one is.
+
+A scan shift overwrites every SRAM, the weight memory included, because
+``scan_en`` opens each macro's clock gate while its enables come from shifting
+flip-flops. It must be followed by a core reset, after which the weights must
+be written again. The core reset also returns the APB bridge to idle, because
+a request that the shift leaves in flight is refused during the reset. No
+``presetn`` is needed.

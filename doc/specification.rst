@@ -164,10 +164,10 @@ Word address ``w`` (0 to 1023) lies in bank ``w[1:0]`` at row ``w[9:2]``.
 A weight word holds the weights of one reduction element for the eight channels
 of one output group: byte ``r`` (bits ``[8r+7:8r]``) is the signed weight of
 output channel ``8 x og + r``. The word of output group ``og`` and element ``k``
-is at ``WEIGHT_BASE + og x K + k``.
+is at ``WEIGHT_BASE + og x K + k``, modulo 1024.
 
 Each output group has a parameter block of eight words at
-``PARAM_BASE + 8 x og``:
+``PARAM_BASE + 8 x og``, modulo 1024:
 
 .. list-table::
    :header-rows: 1
@@ -266,17 +266,19 @@ FROM_QUEUE. Element ``k`` runs over ``(ky, kx, gi, ci)`` with ``ci`` fastest, th
 ``gi``, ``kx`` and ``ky``. For output pixel ``(oy, ox)`` it reads input pixel
 ``iy = oy x STRIDE + ky - PAD``, ``ix = ox x STRIDE + kx - PAD``, and zero where
 that lies outside the input. Only the first layer reads the queue. Padding of a FROM_QUEUE layer gives the array
-operand 0, which is luma 128. Only the last layer may be TO_POOL, and each
-layer's input is the previous layer's output. A descriptor outside these
-ranges, or with ``K < COLUMNS``, gives unspecified scores.
+operand 0, which is luma 128. The last layer must be TO_POOL, and no other
+layer may be. Each layer's input is the previous layer's output. A network
+whose last layer is not TO_POOL (the reset descriptors among them), a
+descriptor outside these ranges, or one with ``K < COLUMNS`` gives unspecified
+results, which may be no result and no score word.
 
 Schedule
 ========
 
 A tile is one output group of up to ``COLUMNS`` consecutive output pixels of one
-output row. Tiles never cross output rows. A layer runs its output rows in
-order, the tiles of a row from left to right, and for each pixel tile all
-output groups, so that a layer that reads the queue fills its four-row buffer
+output row. Tiles never cross output rows. Every layer but a TO_POOL one runs
+its output rows in order, the tiles of a row from left to right, and for each
+pixel tile all output groups, so that a layer that reads the queue fills its four-row buffer
 once for each output row.
 
 Every patch begins with a flush: the array runs for ``8 + COLUMNS`` cycles with
@@ -600,8 +602,9 @@ Scan
 In ``shift``, ``scan_mode`` and ``scan_en`` are 1, every clock gate is enabled
 through its test enable, the reset synchronizers are bypassed, and each clock
 shifts its own chains: sixteen chains, none mixing ``clk`` and ``pclk``.
-``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. Scan shift must be
-followed by a core reset.
+``scan_out`` is gated by ``scan_mode`` and is 0 in ``func``. What a scan shift
+leaves in the SRAMs, and the core reset that must follow it, are given in
+*oatmeal-VQA interface*, section Resets.
 
 The chains are first stitched by location after placement, and stitched
 again once the clock tree is built: each clock's tree is walked from its port,
@@ -617,7 +620,8 @@ reset tree without the synchronizer. ``core_reset_root`` then takes the
 inverse of ``rst_n`` at each ``clk`` edge and ``apb_reset`` the inverse of
 ``presetn`` at each ``pclk`` edge, so a unit sees its reset from the second
 edge after the port falls, and the port rules of ``func`` (for example
-``patch_tready`` at 0 while the core domain is in reset) hold from the third.
+``patch_tready`` at 0 while the core domain is in reset) hold from the third
+edge on. A beat can still pass at that edge.
 
 Floorplan
 =========
