@@ -62,9 +62,9 @@ step inside_check make inside-check
 step decide_check make decide-check
 step sdc_grades make sdc-grades
 
-# mutants run at 1.485 GHz alone, because both grades simulate the same RTL and cases cycle for cycle; the 1.6 GHz
-# bench runs as well, as its grade's sign-off runs it, and takes under a minute
-step signoff_function signoff_step signoff_function signoff/oatmeal_vqa.toml --only lock,design,bench,mutants --out build/signoff_ci
+# coverage and mutants run at 1.485 GHz alone, because both grades simulate the same RTL and cases cycle for
+# cycle; the 1.6 GHz bench runs as well, as its grade's sign-off runs it, and takes under a minute
+step signoff_function signoff_step signoff_function signoff/oatmeal_vqa.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 step signoff_function_1600 signoff_step signoff_function_1600 signoff/oatmeal_vqa_1600.toml --only lock,design,bench --out build/signoff_ci_1600
 
 step flow make final THREADS="$threads"

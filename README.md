@@ -212,7 +212,7 @@ The test command is `make ci`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model self-checks; the counter and intake proofs; the result ring, array enable and deciding-cycle checks; the check that both grades' constraints, configurations and design files differ only by the period; sign-off's lock, design, bench and mutant checks at 1.485 GHz, and its lock, design and bench checks at 1.6 GHz; the flow with the 1.6 GHz constraints to the final database and GDS; early sign-off of both grades on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; the spare check and its planted faults |
+| `make ci` | model self-checks; the counter and intake proofs; the result ring, array enable and deciding-cycle checks; the check that both grades' constraints, configurations and design files differ only by the period; sign-off's lock, design, bench, coverage and mutant checks at 1.485 GHz, and its lock, design and bench checks at 1.6 GHz; the flow with the 1.6 GHz constraints to the final database and GDS; early sign-off of both grades on the placed design; the floorplan and scan target check; the route gate; the checks' planted faults; the four-state reset and scan shift simulations; equivalence of the routed netlist with the RTL; the spare check and its planted faults |
 | `make final` | synthesis to merged GDS in `build/oatmeal_vqa/` |
 | `make signoff` | every result from a clean checkout to GDS, then `signoff run` of `signoff/oatmeal_vqa.toml` and of `signoff/oatmeal_vqa_1600.toml` on the one layout, one after the other, and the project's own checks once, those whose figures depend on the period at 1.6 GHz; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that record |
 | `make project-checks` | every project check once on the final layout, as `make signoff` runs them after sign-off |
