@@ -36,7 +36,9 @@ each against r13. Every project check then passed once on the layout (6 min
 checked every hand-off view of both grades (12 min 56 s).
 The new layout therefore is the signed-off part at both grades. One target
 is not met: register clock skew on `clk` is 30.6 ps against 30 ps (Closed
-and open). The commits after `cf771c1` change only documents and records.
+and open). The commits after `cf771c1` change only documents, records and
+CI's function step, which runs sign-off's coverage check as well; the CI
+figures come from a dry run of `83a0084` (`runs/ci.rst`).
 
 | Release | Commit | Verdict | Setup / hold (ps) | Power, all / logic and clock (mW) | Placed cells | Record |
 |---|---|---|---|---|---|---|
@@ -70,7 +72,7 @@ layout (sign-off figures unless named):
 | patches per second | 286,846 at 1.485 GHz | 309,059 at 1.6 GHz | 309,059 at 1.6 GHz |
 | spares | 966 in 46 clusters, 12 in use | about as many, reach within 25 um, control flip-flops on ungated leaves | 966 in 46 clusters; reach 24.11 um; 15 control flip-flops ungated |
 | coverage; mutants | 99.25 / 98.43%; 27 of 30, 18 of 20 | the bars; survivors answered | 99.26 / 98.47%; 27 of 30, 18 of 20, the same five survivors |
-| CI | 21 steps, 21 to 36 min | within about 30 min with both grades' early sign-off | 19 of 19 in 29 min 38 s with eight threads on `bfa337a`; 38 min 44 s with four threads beside r13 |
+| CI | 21 steps, 21 to 36 min | within about 30 min with both grades' early sign-off and coverage | 19 of 19 in 21 min 28 s with eight threads on `83a0084`, idle (`runs/ci.rst`) |
 
 The specification's targets on the release 1.5 layout (r13):
 
@@ -129,10 +131,12 @@ Open:
 - Hold is +4.9 ps at FF on the APB write data into the bridge, thinner than
   release 1.4's +12.4 ps, since global routing repairs hold with 5 ps of
   margin (was 15).
-- CI passed 19 of 19 in 29 min 38 s with eight threads on `bfa337a`, at
-  the edge of the 30-minute aim: the flow (7 min 25 s), the function checks
-  of both grades (7 min 8 s) and the two grades' early sign-off (8 min 11 s)
-  take most of it. With four threads beside a record run it took 38 min 44 s.
+- CI passed 19 of 19 in 21 min 28 s with eight threads on `83a0084`, on an
+  otherwise idle machine: the function checks of both grades (5 min 36 s,
+  coverage 39 s of it), the flow (4 min 39 s) and the two grades' early
+  sign-off (6 min 34 s) take most of it. That is one run on one machine, on
+  which the flow ran faster than on the machine of earlier dry runs, and CI
+  with coverage has not been timed with four threads beside a sign-off run.
 - The block is smaller than the specification's estimate of about 80,000
   cells: 68,917 synthesized at `COLUMNS` = 8 (`runs/synthesis_first.rst`).
 - SRAM timing and power rest on the kit's typical-only views and the 3 mW
